@@ -1,0 +1,310 @@
+Jonquil-OVF interface
+=====================
+
+This document gives everything that is seen at the ports and registers of
+``ovf_top`` and ``ovf_cam``. The arithmetic and the protocols behind it are
+in the Jonquil-OVF specification. Every handshake is valid/ready: a transfer
+happens in a cycle where both are high at the rising edge of the interface's
+clock.
+
+Top ports
+---------
+
+Height input (west edge, ``core_clk``)
+
+================  ===  =====  ===================================================
+port              dir  width  meaning
+================  ===  =====  ===================================================
+``hgt_valid``     in   1      a height pixel is presented
+``hgt_ready``     out  1      the top accepts it (see the specification, Height
+                              stream)
+``hgt_data``      in   16     height, unsigned
+``hgt_first``     in   1      first pixel of a strip
+``hgt_last``      in   1      last pixel of a strip (with the row's 256th pixel)
+``hgt_strip``     in   2      strip number, valid with ``hgt_first``
+================  ===  =====  ===================================================
+
+Fused output (east edge, ``core_clk``, no backpressure)
+
+=================  ===  =====  ==================================================
+port               dir  width  meaning
+=================  ===  =====  ==================================================
+``fus_valid``      out  1      a fused pixel is presented for one cycle
+``fus_intensity``  out  16     fused intensity
+``fus_weight``     out  16     weight sum, Q2.14 (sum of the four weights / 4)
+``fus_first``      out  1      pixel (0, 0) of a strip
+``fus_last``       out  1      pixel (255, N-1) of a strip
+=================  ===  =====  ==================================================
+
+Outputs other than ``fus_valid`` are 0 when ``fus_valid`` is 0.
+
+Camera links (north edge, X in n, e, s, w, each on ``cam_X_clk``)
+
+=================  ===  =====  ==================================================
+port               dir  width  meaning
+=================  ===  =====  ==================================================
+``cam_X_clk``      in   1      camera clock, 100 MHz
+``cam_X_rst_n``    in   1      camera reset, active low
+``cam_X_valid``    in   1      a beat is presented
+``cam_X_ready``    out  1      the partition accepts it
+``cam_X_data``     in   64     four 16-bit pixels, pixel 4k in bits 15:0
+``cam_X_first``    in   1      first beat of a camera strip
+``cam_X_strip``    in   2      camera strip number, valid with ``cam_X_first``
+=================  ===  =====  ==================================================
+
+APB (south edge, ``apb_pclk``), the ordinary two-phase handshake: a setup
+cycle with ``apb_psel`` high and ``apb_penable`` low, then access cycles with
+both high until ``apb_pready`` is high.
+
+=================  ===  =====  ==================================================
+port               dir  width  meaning
+=================  ===  =====  ==================================================
+``apb_pclk``       in   1      APB clock, 50 MHz
+``apb_presetn``    in   1      APB reset, active low
+``apb_psel``       in   1      select
+``apb_penable``    in   1      access phase
+``apb_pwrite``     in   1      1 for a write
+``apb_paddr``      in   12     byte address; bits 1:0 are ignored
+``apb_pwdata``     in   32     write data
+``apb_prdata``     out  32     read data, valid with ``apb_pready`` on a read;
+                               0 otherwise
+``apb_pready``     out  1      the access ends in this cycle
+``apb_pslverr``    out  1      error, valid with ``apb_pready``
+=================  ===  =====  ==================================================
+
+Test and clocks (south edge; ``core_clk`` and ``core_rst_n`` on the west edge
+within 100 um of the southwest corner)
+
+=================  ===  =====  ==================================================
+port               dir  width  meaning
+=================  ===  =====  ==================================================
+``core_clk``       in   1      core clock, 115.2 MHz
+``core_rst_n``     in   1      core reset, active low
+``tap_tck``        in   1      TAP clock
+``tap_tms``        in   1      TAP mode select, sampled on the rising edge
+``tap_tdi``        in   1      TAP data in, sampled on the rising edge
+``tap_tdo``        out  1      TAP data out, changes on the falling edge
+``tap_trst_n``     in   1      TAP reset, active low
+``test_mode``      in   1      1 in scan test: bypasses reset synchronizers and
+                               opens clock gates
+``scan_en``        in   1      scan shift enable
+``scan_in``        in   29     chain inputs (chains 0 to 23 the partitions', six
+                               each in the order n, e, s, w; 24 to 27 the top's
+                               core chains; 28 its APB chain)
+``scan_out``       out  29     chain outputs, same numbering
+=================  ===  =====  ==================================================
+
+Height protocol
+---------------
+
+``hgt_ready`` may depend on ``hgt_valid``, ``hgt_first`` and ``hgt_strip``: at
+a strip's first pixel it stays low until the strip can start. Once
+``hgt_valid`` is high with ``hgt_first`` the source holds the pixel until it
+is accepted. A row's 256 pixels come on consecutive cycles; the top never
+lowers ``hgt_ready`` inside a row except for a core reset or BIST entry, both
+of which abandon the strip.
+
+The fused result of pixel (x, y), y < N-1, is presented 44 cycles after the
+cycle that accepted pixel (x, y+1). The result of (x, N-1) is presented
+45 + x cycles after the cycle that accepted the strip's last pixel. So a
+source that keeps a row pitch of 288 cycles sees at most 332 cycles from a
+pixel's acceptance to its result, and the sustained rate is 102.4 Mpixel/s.
+
+Camera protocol
+---------------
+
+A camera strip for a height strip of N rows carries N + 14 rows of 64 beats,
+the first beat with ``cam_X_first`` and the strip number. Height row r is
+fused from camera rows r to r + 14. The camera must have delivered rows
+0 to 14 before the height strip's first pixel is accepted; the top holds that
+pixel for up to ``64 * PRIME_LIMIT`` cycles for it. ``cam_X_ready`` is low
+when the window has no free slot, when the core side is in reset or BIST, in
+the camera's own reset, and on a ``cam_X_first`` beat while the previous
+strip marker is unacknowledged. It is high while beats are discarded after a
+reset or BIST until ``cam_X_first``.
+
+A camera is out of sync for a strip, and its samples carry weight 0, when it
+is disabled, reset, late with its first 15 rows, ahead by one strip, or short
+of a row during the strip. It rejoins at the first strip start for which it
+is primed with the matching number.
+
+Registers
+---------
+
+All registers are in the core domain and are reached through the APB
+crossing. Offsets are byte addresses. An access to an offset not listed ends
+with PSLVERR, reads 0 and writes nothing. During a core reset every access
+ends with PSLVERR and reads 0.
+
+=======================  ====  ======  =========  ================================
+offset                   type  bits    reset      meaning
+=======================  ====  ======  =========  ================================
+0x000 ``ID``             RO    31:0    0x4F564631 block identifier
+0x004 ``CTRL``           RW    3:0     0xF        ``CAM_EN``, camera enables (bit 0
+                                                  n, 1 e, 2 s, 3 w), taken at each
+                                                  strip start
+0x008 ``STATUS``         RO    3:0     0          ``SYNC``, camera in sync for the
+                                                  current strip
+                         W1C   7:4     0          ``LOST``, sticky: the camera was
+                                                  enabled and not in sync at a
+                                                  strip start, or dropped out
+                                                  within a strip
+                         RO    8       0          ``ACTIVE``, a strip is being fed
+                         RO    9       0          ``BIST``, memory BIST entered or
+                                                  running
+0x00C ``PRIME_LIMIT``    RW    15:0    0x0040     strip-start wait, in units of 64
+                                                  core cycles
+0x010 ``NORM_S``         RW    15:0    0x0000     S of the normal, unsigned
+0x014 ``COMMIT``         RW    3:0     0          write 1 to request a commit of a
+                                                  camera's shadow coefficients;
+                                                  read: commit pending; writing 0
+                                                  has no effect
+0x020 + 16c ``VIEW_X``   RW    15:0    0x0000     camera c view direction x, Q1.14
+0x024 + 16c ``VIEW_Y``   RW    15:0    0x0000     y component
+0x028 + 16c ``VIEW_Z``   RW    15:0    0x0000     z component
+0x100 + 256c + 64j + 4r  RW    see     0          coefficient r of set j of camera
+``COEF``                       below              c (shadow)
+=======================  ====  ======  =========  ================================
+
+Cameras are numbered c = 0 (n), 1 (e), 2 (s), 3 (w). Signed register fields
+read back sign-extended to 32 bits; writes take the low bits.
+
+Coefficient registers, r = 4i + col for matrix row i and column col:
+
+=====  ==========  ================  ========================================
+r      name        bits              meaning
+=====  ==========  ================  ========================================
+0      m[0][0]     19:0 signed       U coefficient of x
+1      m[0][1]     19:0 signed       U coefficient of y
+2      m[0][2]     15:0 signed       U coefficient of h
+3      m[0][3]     31:0 signed       U constant
+4..7   m[1][*]     as r = 0..3       V row
+8..11  m[2][*]     as r = 0..3       W row
+12     SPAN        7:0 lo, 15:8 hi   x span of the set, inclusive
+=====  ==========  ================  ========================================
+
+r = 13 to 15 and j >= ``COEF_SETS`` end with PSLVERR.
+
+Commit
+~~~~~~
+
+Writes go to the shadow set. A write of 1 to ``COMMIT`` bit c sets that
+camera's commit pending. At the next strip start (the strip's first fed
+pixel) the shadow sets of every camera with a pending commit are copied to
+its active sets, the pending bit clears, and the strip is computed entirely
+with the new sets. A write to a camera's coefficient registers while its
+commit is pending waits (``apb_pready`` low) until the commit has been
+copied, so a set is never torn; reads return the shadow set at once.
+
+TAP
+---
+
+The TAP controller follows IEEE 1149.1 with a 4-bit instruction register.
+Test-Logic-Reset (by ``tap_trst_n`` or five TMS cycles high) selects
+``IDCODE``. Capture-IR loads 0001. There is no boundary-scan register.
+
+===========  ===========  ======  ============================================
+instruction  code         DR      meaning
+===========  ===========  ======  ============================================
+IDCODE       0001         32      0x00F50001 (version 0, part 0x00F5,
+                                  manufacturer field 0)
+BIST_CTRL    1000         2       bit 0 START, bit 1 ABORT, applied at
+                                  Update-DR; Capture-DR loads {RUNNING, DONE}
+BIST_STATUS  1001         20      Capture-DR loads bit 0 DONE, bit 1 RUNNING,
+                                  bits 19:2 FAIL[17:0]
+BYPASS       1111, other  1       one-bit bypass, captures 0
+===========  ===========  ======  ============================================
+
+Data registers shift least significant bit first. ``START`` begins a run when
+none is running and clears ``DONE`` and ``FAIL``; ``ABORT`` ends a running
+BIST as ``tap_trst_n`` does, with ``DONE`` left 0. ``FAIL`` bit 4p + b is
+bank b of partition p (p = 0 n, 1 e, 2 s, 3 w; b = 0 ``bank_e0``, 1
+``bank_e1``, 2 ``bank_o0``, 3 ``bank_o1``); bits 16 and 17 are the two line
+buffers. A run passes when ``DONE`` is 1 and ``FAIL`` is 0. Only
+``tap_trst_n`` and ``ABORT`` abort a run; reaching Test-Logic-Reset by TMS
+does not.
+
+Partition ports
+---------------
+
+``ovf_cam`` has the camera link (``cam_clk``, ``cam_rst_n``, ``cam_valid``,
+``cam_ready``, ``cam_data[63:0]``, ``cam_first``, ``cam_strip[1:0]``) on its
+north edge, as at the top. Everything else is on ``core_clk`` at its south
+edge. Every input below is sampled by a register and every output comes from
+a register.
+
+===================  ===  =====  =================================================
+port                 dir  width  meaning
+===================  ===  =====  =================================================
+``core_clk``         in   1      core clock
+``core_rst_n``       in   1      core reset
+``pix_valid``        in   1      a fed pixel
+``pix_x``            in   8      its column
+``pix_y``            in   12     its row within the strip
+``pix_height``       in   16     h(x, y)
+``pix_first``        in   1      first fed pixel of a strip (0, 0)
+``pix_last``         in   1      last fed pixel of a strip
+``pix_pend``         in   1      a strip start is pending
+``pix_strip``        in   2      number of the pending or current strip
+``win_ready``        out  1      primed for the pending strip
+``win_ahead``        out  1      holds a marker one strip ahead
+``win_sync``         out  1      in sync for the current strip
+``win_lost``         out  1      one-cycle pulse: marked lost
+``smp_valid``        out  1      a sample, 24 cycles after its ``pix_valid``
+``smp_value``        out  16     interpolated intensity, 0 when not ok
+``smp_ok``           out  1      the sample is valid
+``cfg_enable``       in   1      camera enable (``CAM_EN`` bit)
+``cfg_write``        in   1      write ``cfg_wdata`` to coefficient ``cfg_addr``
+``cfg_read``         in   1      read coefficient ``cfg_addr``
+``cfg_addr``         in   6      {set j[1:0], register r[3:0]}
+``cfg_wdata``        in   32     write data
+``cfg_rdata``        out  32     read data, the cycle after ``cfg_read``
+``cfg_commit``       in   1      one-cycle request to commit
+``cfg_pending``      out  1      commit pending
+``bist_en``          in   1      BIST enables of the four banks
+``bist_quiesce``     in   1      stop and clear the camera crossing
+``bist_quiesce_ack`` out  1      the camera side is stopped
+``bist_wr``          in   1      BIST write at ``bist_addr`` through port A
+``bist_rd``          in   1      BIST read at ``bist_addr`` through port B
+``bist_addr``        in   9      word address
+``bist_bg``          in   1      0 solid, 1 checkerboard background
+``bist_val``         in   1      data value b
+``bist_clear``       in   1      clear the sticky fail bits
+``bist_fail``        out  4      sticky fail per bank (e0, e1, o0, o1)
+``scan_en``          in   1      scan shift enable
+``test_mode``        in   1      scan test mode
+``scan_in``          in   6      chain inputs (0 to 4 core, 5 camera)
+``scan_out``         out  6      chain outputs
+===================  ===  =====  =================================================
+
+Requests that meet
+------------------
+
+=========================================  ==================================================
+case                                       outcome
+=========================================  ==================================================
+APB write to a coefficient and a strip     the commit copies the shadow as it was before the
+start with a pending commit in one cycle   write; the write waits until the copy is done
+``COMMIT`` write and a strip start in one  the request is too late for that strip and is
+cycle                                      taken at the next strip start
+APB write to ``CTRL`` and a strip start    the enables are sampled at the strip start with
+in one cycle                               the value before the write
+``STATUS`` read while a camera drops out   the read returns the value of one core cycle; the
+                                           order between the read and the event is free
+W1C of ``LOST`` and a new loss of the      the bit stays set
+same camera in one cycle
+BIST start during traffic                  the strip in progress is abandoned; pixels already
+                                           fed come out, then no fused output until a new
+                                           strip after BIST
+BIST start during a pending APB access     the access completes normally; registers are not
+                                           touched by BIST
+``cam_X_first`` during the flush of the    the marker is taken if ``next`` is empty, or waits
+strip's last row                           with ``cam_X_ready`` low until it is
+camera reset during a transfer between     the transfer is cancelled; both sides start from
+the camera and core sides                  zero counts after both are out of reset
+APB reset during an access                 the access is abandoned; a write that had reached
+                                           the core side is done, otherwise not
+core reset during an APB access            the access ends with PSLVERR
+BIST status read while BIST runs           ``FAIL`` bits may change between reads; after
+                                           ``DONE`` they are stable
+=========================================  ==================================================

@@ -1,0 +1,505 @@
+Jonquil-OVF specification
+=========================
+
+Jonquil-OVF fuses four oblique camera views onto the height map of the
+profilometry block. For every height pixel each camera partition intersects its
+camera ray with the surface, reads a 2x2 footprint from a 16-row window of its
+camera image and interpolates one sample. The top derives the surface normal
+from three height rows, weights each camera by how squarely it faces the
+surface and by sample validity, and blends the four samples into a fused
+intensity and a weight sum.
+
+The block is built in IHP SG13G2 at two levels. The partition ``ovf_cam`` is
+hardened once and placed four times (``u_cam_n``, ``u_cam_e``, ``u_cam_s``,
+``u_cam_w``, west to east). The top ``ovf_top`` holds the height path, the
+blend, the registers and the test logic. Ports and registers are specified in
+the interface document (Jonquil-OVF interface). This document gives the
+function, its arithmetic to the bit, the protocols between the units, and the
+physical plan.
+
+The size parameter is ``COEF_SETS``, the coefficient sets per camera (1 to 3).
+It is a parameter of ``ovf_cam`` with its default used at the top.
+
+Rates and latency
+-----------------
+
+========================  ===================================================
+item                      value
+========================  ===================================================
+core clock                8.68 ns (115.2 MHz), 288 cycles per height row at
+                          400,000 rows/s
+height row                256 pixels on 256 consecutive cycles, then idle
+                          cycles (32 at the line rate)
+fused output              256 pixels per row on consecutive cycles,
+                          102.4 Mpixel/s averaged over rows
+camera row                64 beats of 4 pixels, 640 ns at 100 MHz
+pipeline                  44 cycles from the arrival of pixel (x, y+1) to the
+                          fused result of (x, y)
+latency                   at most 336 cycles from a pixel's accepting
+                          handshake to its fused result, at a row pitch of
+                          at most 292 cycles
+========================  ===================================================
+
+The 44 pipeline cycles are split as: height input and line buffers 4, feed
+to the partitions 2, partition 24, return 2, weights, blend and output 12.
+A pixel of row y waits one row pitch for row y+1, since the normal needs
+its lower neighbour, so at the line rate the latency is 288 + 44 = 332
+cycles. The last row of a strip is fed by a flush right after the strip's
+last pixel, so its pixels wait 256 + 44 = 300 cycles.
+
+Height stream
+-------------
+
+A strip is N rows of 256 heights (1 <= N <= 4096). The source marks the
+first pixel of a strip with ``hgt_first`` and the last with ``hgt_last``, and
+gives the strip a 2-bit number ``hgt_strip`` (valid with ``hgt_first``)
+that increments by one from strip to strip. The camera sources number their
+strips the same way on ``cam_X_strip``. Within a strip the source presents
+each row's 256 pixels on consecutive cycles and the top never lowers
+``hgt_ready`` there, so the x position of a pixel is its count within the row.
+
+``hgt_ready`` is low in four cases:
+
+* while the core is in reset or memory BIST is entered, running or left;
+* while the flush of a strip's last row runs (256 cycles after ``hgt_last``);
+* at a strip's first pixel, until every enabled camera is primed for the
+  strip or is known not to be (see Strip start);
+* never otherwise.
+
+After a core reset or a BIST run the top accepts and discards pixels until a
+pixel with ``hgt_first``. ``hgt_first`` inside a running strip abandons that
+strip: rows already fed complete, rows not yet fed are never output, and the
+new strip starts as usual. ``hgt_last`` must come with the 256th pixel of a
+row; otherwise the output is undefined until the next ``hgt_first``.
+
+Feed and line buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+Two line buffers hold rows y and y-1. When pixel (x, y+1) arrives, both
+buffers are read at x, the pixel (x, y) with its row markers is fed to the
+four partitions, and h(x, y+1) is written into the buffer of row y-1 one
+cycle after that buffer's read. The buffers then swap roles at the end of the
+row. Row 0 of a strip is fed while row 1 arrives. After ``hgt_last`` the top
+feeds row N-1 by itself, one pixel per cycle starting the cycle after
+``hgt_last`` was accepted.
+
+Edges are replicated: h(-1, y) = h(0, y), h(256, y) = h(255, y),
+h(x, -1) = h(x, 0) and h(x, N) = h(x, N-1).
+
+Partition arithmetic
+--------------------
+
+Every product and sum below is exact in integers unless a shift or clamp is
+written. ``>>`` on a signed value is an arithmetic shift (floor). For a fed
+pixel the partition knows x (0 to 255), y (the row within the strip, 0 to
+N-1) and the height h (16-bit unsigned).
+
+Span select
+~~~~~~~~~~~
+
+Each coefficient set j has a span ``lo_j`` to ``hi_j`` (8-bit, inclusive).
+The pixel uses the lowest j whose span contains x. If no span contains x the
+sample is invalid and the arithmetic below runs on set 0.
+
+Depth products
+~~~~~~~~~~~~~~
+
+Set j holds a 3x4 projective matrix, row i = 0 (U), 1 (V), 2 (W):
+
+=============  ====================  ====================
+coefficient    width                 multiplies
+=============  ====================  ====================
+m[i][0]        20-bit signed         x
+m[i][1]        20-bit signed         y
+m[i][2]        16-bit signed         h
+m[i][3]        32-bit signed         1
+=============  ====================  ====================
+
+The three depth products are
+
+``P_i = m[i][0]*x + m[i][1]*y + m[i][2]*h + m[i][3]``
+
+which fit in 34 bits signed. They are at a scale of 2^-16, so the camera
+column is u = P_0 / P_2 and the window row is v = P_1 / P_2. Because a
+projective matrix can be scaled freely, software scales it so that W = P_2 /
+2^16 lies in [1, 2) wherever the camera sees the strip. The sample is invalid
+unless ``2^16 <= P_2 < 2^17``.
+
+Reciprocal
+~~~~~~~~~~
+
+With D = P_2 (17 bits, leading one at bit 16):
+
+* ``idx = D[15:9]`` (7 bits);
+* ``r0 = SEED[idx]`` with ``SEED[k] = (2^25 + 128 + k) div (257 + 2k)``,
+  the rounded value of 2^17 over the middle of the index interval
+  (130561 at k = 0, 65664 at k = 127);
+* ``e = (D * r0) >> 16``;
+* ``t = 2^18 - e``;
+* ``r1 = (r0 * t) >> 17``.
+
+r1 is at most 2^17 and stands for 1 / W at a scale of 2^-17.
+
+Coordinate products
+~~~~~~~~~~~~~~~~~~~
+
+``U8 = P_0 >> 8`` and ``V8 = P_1 >> 8``. The sample is invalid unless both lie
+in [-2^17, 2^17); the products use their low 18 bits.
+
+* ``u6 = (U8 * r1) >> 19`` and ``v6 = (V8 * r1) >> 19``, at a scale of 2^-6;
+* ``u0 = u6 >> 6``, ``fu = u6 & 63``, ``v0 = v6 >> 6``, ``fv = v6 & 63``.
+
+The footprint is valid when ``0 <= u0 <= 254`` and ``0 <= v0 <= 13``.
+
+Validity
+~~~~~~~~
+
+``smp_ok`` is 1 when the camera is in sync for the row (Window protocol), the
+span, W, U8 and V8 checks pass and the footprint is valid. An invalid
+footprint reads no bank (B_MEN low), and ``smp_value`` is 0 whenever
+``smp_ok`` is 0.
+
+Gather
+~~~~~~
+
+Window row v of the fed row is camera count ``head + v``, where ``head`` is
+the count of the camera row with the same number as the fed row (Window
+protocol). Its slot is ``s = (head + v) mod 16``. Bank ``(p, c)`` holds the
+slots of parity p (bank ``e`` for p = 0, ``o`` for p = 1) and the pixel
+columns of parity c. Slot s, column x is word ``(s >> 1) * 64 + (x >> 2)``,
+half ``(x >> 1) & 1`` (half 0 in bits 15:0).
+
+The footprint reads rows v0 (top) and v0 + 1 (bottom), whose slots have
+opposite parity, and columns u0 and u0 + 1, which also have opposite parity.
+Each bank is read once, at its own address. The four pixels are ordered as
+p00 = (u0, top), p01 = (u0+1, top), p10 = (u0, bottom), p11 = (u0+1,
+bottom), whichever banks they came from.
+
+Example: head = 7, v0 = 2, u0 = 13. The top row is slot 9 (odd bank, slot
+pair 4), the bottom row slot 10 (even bank, slot pair 5). Column 13 is in
+the odd-column banks, word x>>2 = 3, half 0; column 14 is in the
+even-column banks, word 3, half 1. So ``bank_o1`` reads word 259 for p00,
+``bank_o0`` word 259 for p01, ``bank_e1`` word 323 for p10 and ``bank_e0``
+word 323 for p11.
+
+Interpolation
+~~~~~~~~~~~~~
+
+``lerp(a, b, f) = a + (((b - a) * f + 32) >> 6)``, with b - a signed and f
+from 0 to 63. The result lies between a and b.
+
+* ``top = lerp(p00, p01, fu)``;
+* ``bottom = lerp(p10, p11, fu)``;
+* ``smp_value = lerp(top, bottom, fv)``.
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+If ``pix_valid`` is high in cycle n, the pixel's ``smp_valid``, ``smp_value``
+and ``smp_ok`` are presented in cycle n + 24. The bank read is one cycle from
+the address register to the data register.
+
+Top arithmetic
+--------------
+
+Normal
+~~~~~~
+
+For fed pixel (x, y), with edges replicated:
+
+* ``dx = h(x+1, y) - h(x-1, y)`` and ``dy = h(x, y+1) - h(x, y-1)``
+  (17-bit signed);
+* ``q = dx^2 + dy^2 + S^2``, where S is the register ``NORM_S`` (twice the
+  pixel pitch in height units, 16-bit unsigned).
+
+If q = 0 every weight of the pixel is 0. Otherwise the reciprocal square root
+is found from a normalized q:
+
+* k is the largest integer from 0 to 17 with ``q * 4^k < 2^36``, and
+  ``qn = q * 4^k``;
+* ``m = qn >> 20`` (16 bits, from 2^14 to 2^16 - 1, standing for
+  M = m / 2^14 in [1, 4));
+* ``idx = m >> 9`` (32 to 127) and
+  ``r0 = RSEED[idx] = floor(2^19 / sqrt(2*idx + 1) + 0.5)``;
+* ``s = (r0 * r0) >> 16``, ``p = (m * s) >> 14``, ``t = 3 * 2^16 - p``,
+  ``r1 = (r0 * t) >> 17``.
+
+r1 stands for 1 / sqrt(M) at a scale of 2^-16, and 1 / sqrt(q) is
+r1 * 2^(k - 33). The normalized normal (-dx, -dy, S) / sqrt(q) is kept in
+Q1.15, each component clamped to [-32767, 32767]:
+
+* ``NX = clamp((-dx * r1) >> (18 - k))``;
+* ``NY = clamp((-dy * r1) >> (18 - k))``;
+* ``NZ = clamp((S * r1) >> (18 - k))``.
+
+The normal is computed while the partitions work and is delayed to meet the
+samples.
+
+Facing weights
+~~~~~~~~~~~~~~
+
+Camera c has a unit view direction (``VIEW_X``, ``VIEW_Y``, ``VIEW_Z``
+registers, Q1.14 signed, pointing from the surface to the camera):
+
+* ``dot_c = NX * VIEW_X_c + NY * VIEW_Y_c + NZ * VIEW_Z_c``;
+* ``w_c = clamp(dot_c >> 13, 0, 65535)`` (Q0.16);
+* ``w_c`` is 0 if the camera's ``smp_ok`` is 0.
+
+Blend
+~~~~~
+
+* ``sw = w_n + w_e + w_s + w_w`` (18 bits);
+* ``sv = w_n * s_n + w_e * s_e + w_s * s_s + w_w * s_w`` (34 bits), with s the
+  samples;
+* ``fus_weight = sw >> 2``;
+* ``fus_intensity = floor(sv / sw)``, or 0 when sw = 0.
+
+Fused pixels leave in raster order, ``fus_first`` with (0, 0) and
+``fus_last`` with (255, N-1) of the strip.
+
+Window protocol
+---------------
+
+Each partition keeps a sliding window of its camera image in 16 slots of its
+four banks. Slots follow a running row count that no strip resets: the camera
+row with count c is in slot c mod 16. Both sides keep 5-bit counts, which
+cross between the camera clock and the core clock in Gray code through
+two-flop synchronizers:
+
+* ``completed``, kept on the camera side: the count of rows fully written;
+* ``released``, kept on the core side: the count of rows that the core no
+  longer reads.
+
+The camera side writes row ``completed`` only while
+``completed - released < 16`` (mod 32). Each count steps by at most one per
+cycle of its own clock, so the Gray code changes one bit at a time, even when
+the count moves to a new target.
+
+Camera ingest
+~~~~~~~~~~~~~
+
+A camera beat k (pixels 4k to 4k+3, pixel 4k in bits 15:0) writes word
+``(s >> 1) * 64 + k`` of both banks of slot parity ``s & 1``: pixels 4k and
+4k+2 to the even-column bank, 4k+1 and 4k+3 to the odd-column bank, the lower
+pixel in half 0. After beat 63 the row is complete and ``completed``
+increments.
+
+A beat with ``cam_X_first`` starts a strip. It is accepted only when no
+earlier strip marker is still unacknowledged. On acceptance the camera side
+records the marker (``cam_X_strip``, base = ``completed``), sends it to the
+core side through a request and acknowledge handshake, and writes the beat as
+beat 0 of the strip's first row. A partial row before ``cam_X_first`` is
+abandoned. Until the marker is acknowledged the count published to the core
+side stops at the marker's base, so the core side never sees a row of the new
+strip before it knows where the strip begins. After a reset, a BIST run or
+power-up, the camera side accepts and discards beats until ``cam_X_first``.
+
+Markers and strip start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side holds one waiting marker (``next``). It takes and acknowledges
+a marker from the camera side whenever ``next`` is empty. A disabled camera's
+markers are taken and dropped at once.
+
+While a strip start is pending the top presents the strip's number on
+``pix_strip`` with ``pix_pend`` high. Against it each partition reports, with
+d = (next strip - pending strip) mod 4:
+
+* ``win_ready``: ``next`` holds a marker with d = 0 and the camera has
+  completed its first 15 rows (``completed - base >= 15``);
+* ``win_ahead``: ``next`` holds a marker with d = 1, so the camera is already
+  on a later strip and will not deliver this one.
+
+A marker with d = 2 or 3 is behind the height stream; the partition drops it
+while ``pix_pend`` is high.
+
+The top accepts the strip's first pixel when every enabled camera reports
+``win_ready`` or ``win_ahead``, or when ``64 * PRIME_LIMIT`` cycles have passed
+since the first pixel was presented. When the strip's first fed pixel
+(``pix_first``) reaches a partition, the camera is in sync for the strip if it
+is enabled and reports ``win_ready`` at that cycle. The marker then becomes
+the strip's base and ``head = base``. An enabled camera that is not in sync
+is marked lost (``win_lost`` for one cycle, sticky in ``STATUS``). A marker
+with d = 1 stays in ``next``; any other marker is dropped.
+
+Example (a camera reset near a strip boundary): height strip 5 is feeding its
+last row and camera n has sent ``cam_n_first`` of strip 6. The camera is
+reset, so both counts and its marker are cleared, and its next start is strip
+7. When height strip 6 is pending, camera n reports ``win_ahead`` (d = 1), the
+strip starts without it and its samples are invalid for strip 6. Its window
+keeps strip 7's rows, and at height strip 7 it is in sync again.
+
+Rows and release
+~~~~~~~~~~~~~~~~
+
+At the first pixel of every later fed row f of the strip (x = 0) ``head``
+increments, so ``head = base + f``. The camera stays in sync for the row if
+rows ``head`` to ``head + 14`` are all complete and all belong to the strip:
+``completed - head >= 15`` and, when ``next`` holds a marker,
+``next.base - head >= 15`` (5-bit differences). Otherwise the camera drops out
+of sync for the rest of the strip and is marked lost. It never holds the
+height input within a strip.
+
+While the camera is in sync, ``released`` follows the reads: when the last
+pixel of fed row f has passed the bank read, rows up to ``head`` of that row
+are released (``released = base + f + 1``). When the camera is not in sync,
+and no pixel of an in-sync row is still before the bank read, ``released``
+moves to ``next.base`` if ``next`` holds a marker, and otherwise follows
+``completed``, so that surplus rows and rows of an abandoned strip are
+released as they complete and never block the camera link. A camera strip
+carries N + 14 rows; rows past that are released in the same way, and a
+camera that sends fewer drops out of sync at the first row that lacks one.
+
+Example (surplus rows): N = 100, so the camera strip should carry 114 rows,
+but camera e sends 131. After the last fed row has been read, ``next`` is
+still empty, so ``released`` follows ``completed``. Rows 114 to 130 are
+written and released as they complete, the next ``cam_e_first`` is accepted,
+and the next strip starts normally.
+
+Example (odd strip length): N = 101 with base 0. The strip's last camera row,
+114, is in slot 2. The next strip's row 0 has count 115 and goes to slot 3,
+an odd slot, so it cannot overwrite row 114 in the even banks even though
+both are even camera rows.
+
+Resets
+------
+
+Every clock has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own domain; ``test_mode``
+bypasses the reset synchronizers. Each reset is also synchronized into every
+domain that shares a crossing with its own, so that both sides of a crossing
+see it.
+
+=================  ============================================================
+reset              effect of that reset alone
+=================  ============================================================
+``core_rst_n``     clears the datapath, windows, coefficients, registers and
+                   BIST controller; ``hgt_ready`` and every ``cam_X_ready`` low;
+                   APB accesses end at once with PSLVERR; afterwards height
+                   input is discarded until ``hgt_first`` and every camera is
+                   out of sync
+``cam_X_rst_n``    that camera's link and both sides of its crossing: counts to
+                   zero, markers cleared, ``cam_X_ready`` low, camera out of
+                   sync until its next ``cam_X_first`` after both sides are out
+                   of reset; other cameras and the height path run on
+``apb_presetn``    the APB side to idle; a transfer in flight completes or is
+                   cancelled on the core side, which never waits for the APB
+                   side; registers keep their values
+``tap_trst_n``     the TAP to Test-Logic-Reset; a running BIST is aborted, its
+                   status cleared, and the engine left as after a BIST
+=================  ============================================================
+
+A crossing's two sides start again only when each has seen the other out of
+reset: the core side reports itself live only after it has seen the camera
+side live, and the camera side accepts beats only after it has seen that
+report.
+
+Minimum reset length: every reset must be held low for at least 160 ns, which
+is 4 cycles of the slowest clock (``tap_tck``, 40 ns) and at least 4 cycles of
+every clock that shares a crossing with it, with those clocks running. That
+covers the two-flop synchronizers of every partner domain and the
+handshakes. The pipelines are cleared asynchronously and need no clock cycles.
+
+Memory BIST
+-----------
+
+BIST is started through the TAP (``BIST_CTRL``) and runs at the core clock on
+all 18 macros in parallel, one access per macro per cycle. Entering and
+leaving BIST is a mode change, because the macro datasheet forbids any access
+one cycle before and after A_BIST_EN or B_BIST_EN changes, and A_BIST_EN
+switches port A's clock between the camera clock and ``core_clk``.
+
+1. ``hgt_ready`` goes low and the strip in progress is abandoned. The
+   controller waits 64 cycles for the pipeline to drain.
+2. ``bist_quiesce`` is raised to every partition. It clears both sides of the
+   camera crossing as a reset does, and the camera side acknowledges with its
+   ``ready`` and A_MEN low. The controller waits for the acknowledgement of
+   every enabled camera.
+3. With every MEN low, the BIST enables of all macros are raised, and two idle
+   cycles follow.
+4. March C- runs with a solid background and then a checkerboard one:
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). A read
+   and the following write of one address are on consecutive cycles. The
+   line buffers take part for addresses 0 to 255 only.
+5. Two idle cycles, the enables drop, two idle cycles, and the quiesce is
+   released. Every camera is out of sync and the top discards height input
+   until the next ``hgt_first``.
+
+The data written as value b at address a is, for bit i of the word, b with a
+solid background and ``b ^ a[0] ^ (i & 1)`` with the checkerboard one. Each
+collar compares every read with the expected word and keeps a sticky fail
+bit. A run takes 2 x 5,120 accesses plus entry and exit, about 90 us.
+
+Clocking
+--------
+
+=================================  ========  ===========================================
+clock (SDC name = port)            period    domain
+=================================  ========  ===========================================
+``core_clk``                       8.68 ns   datapath, bank read ports, line buffers,
+                                             BIST controller and collars
+``cam_n_clk`` to ``cam_w_clk``     10 ns     camera link and port A of that partition's
+(``cam_clk`` in ``ovf_cam``)                 banks
+``apb_pclk``                       20 ns     APB side of the register crossing
+``tap_tck``                        40 ns     TAP controller and its data registers
+=================================  ========  ===========================================
+
+All clocks are asynchronous to each other. Uncertainty is 0.26 ns for setup and
+0.05 ns for hold on every clock in every mode. The modes are ``func``
+(``test_mode`` = 0, ``scan_en`` = 0), ``shift`` (every clock at 40 ns,
+``test_mode`` = 1, ``scan_en`` = 1) and ``mbist`` (as ``func``, with the BIST
+controller running).
+
+The banks' B_CLK and B_BIST_CLK are one net on ``core_clk``, because the
+Liberty times B_DOUT from B_CLK only. A_BIST_CLK is on ``core_clk`` and A_CLK
+on the camera clock. Clock to B_DOUT is 6.56 to 6.86 ns at the slow corner
+(5.07 ns for a line buffer), so each data register sits within about 100 um
+of its B_DOUT pins on the same clock leaf as B_CLK.
+
+Clock gates are sg13g2_slgcp_1 behind the ``ovf_clkgate`` wrapper, opened by
+``test_mode`` or ``scan_en``. They gate the coefficient registers, which load
+only on a configuration write or a commit.
+
+Floorplan
+---------
+
+The outline is 2:1. The four partitions sit in a row along the north edge,
+west to east ``u_cam_n``, ``u_cam_e``, ``u_cam_s``, ``u_cam_w``, with plain
+channels of at most 30 um between them. Each camera link's pins are on the
+die's north edge above the partition's link pins. The top's logic is a band
+along the south edge, with the height input at its west end, the fused output
+at its east end, and APB and test pins on the south edge. ``core_clk``
+enters within 100 um of the southwest corner on the west edge.
+
+Partition utilization (cells, taps and macros over the core) is 53% on the
+routed partition. The banks take 4 x 150,650 = 602,600 um2, so the core area
+is the routed cell area plus 602,600 um2, divided by 0.53. With a core about
+1,000 um wide, the bank column (685.49 um plus halos) leaves an east strip of
+about 250 um. The outline is measured on the first full pass and then frozen.
+
+Inside ``ovf_cam`` the banks form a column along the west side in two
+face-to-face pairs, so that each channel serves two pin edges: ``bank_e0``
+(R0, pins down) over channel A over ``bank_e1`` (MX, pins up), then ``bank_o0``
+over channel B over ``bank_o1``. The channels hold each bank's address, data,
+write and collar registers. The camera ingest sits along the north edge and
+the projection and interpolation in the southern region near the south pins.
+The partition routes Metal1 to Metal4, which the banks block, so nothing
+crosses a bank. Its grid has Metal1 rails, Metal5 straps over the logic and
+across every bank, and TopMetal1 straps that are its supply pins.
+
+In the top the line buffers sit side by side at the west end of the band with
+their pins facing north. The feed bus runs east along the band's north side to
+each partition's south pins, and the sample buses come back down to the blend
+toward the east end. The top routes Metal1 to Metal5, with TopMetal1 and
+TopMetal2 for power. Supply enters at six TopMetal2 taps per rail, three on
+the north and three on the south edge.
+
+Test
+----
+
+Every flop of the core, camera and APB domains is a scan flop; the TAP's flops
+are not. Chains are stitched by location, one clock domain a chain, at most
+about 1,000 flops each, and none ends on a synchronizer's first stage.
+``ovf_cam`` has six chains (0 to 4 on ``core_clk``, 5 on ``cam_clk``), and the
+top brings every chain to its pins: chains 0 to 23 are the partitions' (six
+each, n, e, s, w), 24 to 27 the top's core chains and 28 its APB chain.
