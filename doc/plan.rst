@@ -262,7 +262,7 @@ Window protocol
 
 Each partition keeps a sliding window of its camera image in 16 slots of its
 four banks. Slots follow a running row count that no strip resets: the camera
-row with count c is in slot c mod 16. Both sides keep 5-bit counts, which
+row with count c is in slot c mod 16. Both sides keep 6-bit counts, which
 cross between the camera clock and the core clock in Gray code through
 two-flop synchronizers:
 
@@ -270,10 +270,17 @@ two-flop synchronizers:
 * ``released``, kept on the core side: the count of rows that the core no
   longer reads.
 
-The camera side writes row ``completed`` only while
-``completed - released < 16`` (mod 32). Each count steps by at most one per
-cycle of its own clock, so the Gray code changes one bit at a time, even when
-the count moves to a new target.
+Counts are compared by their distance ``d = (a - b) mod 64``. A distance of
+at most 16 means that a is d rows ahead of b; a larger one means that a lags
+behind b. Every comparison below is of this kind, so ``completed - base >=
+15`` means a distance of 15 or 16. A count on one side can lag the other
+side's view of it by a few rows, which 5-bit counts would take for a full
+window, so the counts have two spare bits.
+
+The camera side writes row ``completed`` only while ``completed`` is less
+than 16 rows ahead of ``released``. Each count steps by at most one per cycle
+of its own clock, so the Gray code changes one bit at a time, and it steps
+toward its target only while the target lies ahead of it.
 
 Camera ingest
 ~~~~~~~~~~~~~
@@ -336,7 +343,7 @@ At the first pixel of every later fed row f of the strip (x = 0) ``head``
 increments, so ``head = base + f``. The camera stays in sync for the row if
 rows ``head`` to ``head + 14`` are all complete and all belong to the strip:
 ``completed - head >= 15`` and, when ``next`` holds a marker,
-``next.base - head >= 15`` (5-bit differences). Otherwise the camera drops out
+``next.base - head >= 15`` (distances as above). Otherwise the camera drops out
 of sync for the rest of the strip and is marked lost. It never holds the
 height input within a strip.
 
@@ -391,8 +398,11 @@ reset              effect of that reset alone
 
 A crossing's two sides start again only when each has seen the other out of
 reset: the core side reports itself live only after it has seen the camera
-side live, and the camera side accepts beats only after it has seen that
-report.
+side live and no in-sync pixel is still before its bank read, and the camera
+side accepts beats only after it has seen that report. Until then the core
+side ignores the read markers of pixels still in flight. Pixels that passed
+the row decision before a camera reset keep their validity and are read
+before the camera can write again.
 
 Minimum reset length: every reset must be held low for at least 160 ns, which
 is 4 cycles of the slowest clock (``tap_tck``, 40 ns) and at least 4 cycles of
@@ -503,3 +513,44 @@ about 1,000 flops each, and none ends on a synchronizer's first stage.
 ``ovf_cam`` has six chains (0 to 4 on ``core_clk``, 5 on ``cam_clk``), and the
 top brings every chain to its pins: chains 0 to 23 are the partitions' (six
 each, n, e, s, w), 24 to 27 the top's core chains and 28 its APB chain.
+
+Window protocol model
+---------------------
+
+The window protocol is model-checked in Murphi (model/murphi/window.m, run
+by ``make model`` with Rumur) at the smallest size at which its requests
+collide: 4 slots, fed rows that read 3 camera rows, counts modulo 16, strips
+numbered modulo 4, and three strips of one or two rows whose camera strips
+are exact, two rows long or one row short. The camera side (source, ingest,
+publishing, marker requests) and the core side (synchronizer samples, marker
+acknowledge, the strip start and row decisions, release) are separate rules,
+so every interleaving of the two clocks is explored. The core side's read
+pipeline advances one stage per core tick over two stages and reads the
+window at its end. A camera reset asserts on both sides at once and releases
+on each separately. The model checks that every in-sync read finds its own
+camera rows of its own strip in the slots, that the camera never writes a
+slot that an in-flight read needs, that a camera strip is never fused with
+another height strip, and that no acknowledge or marker arrives where none is
+expected. It explores about 68 million states in a minute.
+
+It found three faults in an earlier form of this specification, each now
+fixed above and each a case in the testbench:
+
+* With 5-bit counts (twice the window) the core side's view of ``completed``,
+  which lags by a row or two just after a strip marker, read as a full window
+  ahead of the marker's base, so a camera could report ``win_ready`` without
+  its rows. The counts now have 6 bits (four windows) and are compared by
+  forward distance.
+* After a marker was dropped at a strip start, ``released`` moved toward a
+  ``completed`` that lay behind it and wrapped round the whole count. Counts
+  now step only toward a target ahead of them.
+* After a camera reset, read markers of pixels still in flight moved
+  ``released`` again, and the camera could overwrite a slot that an in-flight
+  read needed. The core side now ignores them until it is live and goes live
+  only once no in-sync pixel is in flight.
+
+The model leaves out the beats within a row (a row is written in one step),
+the pixel values, the columns and banks (a read covers the whole window row),
+BIST quiesce (which acts on the crossing as a reset does), core and APB
+resets, camera disable and the priming time limit (the top may start a
+pending strip at any moment, which covers every limit).
