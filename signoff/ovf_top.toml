@@ -1,0 +1,62 @@
+# Top level: height path, blend, registers, test, and the four partitions
+include = "signoff/ovf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ovf_top/synth/ovf_top.v"
+def = "build/ovf_top/final/ovf_top.def"
+gds = "build/ovf_top/final/ovf_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ovf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ovf_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ovf_top/mbist.sdc"]
+
+# drivers and loads are the specification's choice for every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the TAP clock's rate is not a requirement of the specification; 25 MHz is the team's choice
+[[timing.clock]]
+name = ["tap_tck"]
+modes = ["func", "mbist"]
+period_ns = 40.0
+
+[[timing.port]]
+name = ["tap_tms", "tap_tdi", "tap_tdo"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "ovf_cam"
+lef = "build/ovf_cam/views/ovf_cam.lef"
+gds = "build/ovf_cam/final/ovf_cam.gds"
+lib = { slow = "build/ovf_cam/views/ovf_cam_slow.lib", typical = "build/ovf_cam/views/ovf_cam_typ.lib", fast = "build/ovf_cam/views/ovf_cam_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
