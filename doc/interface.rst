@@ -159,7 +159,7 @@ offset                   type  bits    reset      meaning
                                                   camera's shadow coefficients;
                                                   read: commit pending; writing 0
                                                   has no effect
-0x020 + 16c ``VIEW_X``   RW    15:0    0x0000     camera c view direction x, Q1.14
+0x020 + 16c ``VIEW_X``   RW    15:0    0x0000     camera c view direction x, Q1.14 signed
 0x024 + 16c ``VIEW_Y``   RW    15:0    0x0000     y component
 0x028 + 16c ``VIEW_Z``   RW    15:0    0x0000     z component
 0x100 + 256c + 64j + 4r  RW    see     0          coefficient r of set j of camera

@@ -133,7 +133,7 @@ With D = P_2 (17 bits, leading one at bit 16):
 * ``idx = D[15:9]`` (7 bits);
 * ``r0 = SEED[idx]`` with ``SEED[k] = (2^25 + 128 + k) div (257 + 2k)``,
   the rounded value of 2^17 over the middle of the index interval
-  (130561 at k = 0, 65664 at k = 127);
+  (130562 at k = 0, 65664 at k = 127);
 * ``e = (D * r0) >> 16``;
 * ``t = 2^18 - e``;
 * ``r1 = (r0 * t) >> 17``.
