@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a
 failing case. A second review of the plan followed, whose cases are S1 to S3.
+The specification that came out of both, with strip numbers and the window
+protocol's model, was reviewed again in the same way (T1 to T13).
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -151,3 +153,68 @@ plusargs (tb/README.rst describes them).
      - The bank's row parity is the slot's parity (s & 1) for writes and reads,
        and the footprint rows are ordered by it.
      - ``test=strips`` (N = 3 and 5)
+   * - T1
+     - A camera whose marker arrives after its strip has started keeps the stale marker and stalls; at the next start the marker is dropped and the camera must deliver N+13 rows within the prime limit, so at N = 100 it is lost on every later strip (and all four cameras after an abandoned strip).
+     - serious
+     - While no strip start is pending, a marker that is not for the next strip is dropped at once, so the camera streams through its late strip and is primed for the next.
+     - ``test=late`` (a camera that misses a start and rejoins)
+   * - T2
+     - Each strip boundary costs about 1,320 cycles (flush and 14 camera rows), so at a 288-cycle pitch the rate over a strip of 100 rows is 98.0 Mpixel/s, and a prime limit under about 17 fuses every second strip with weight 0.
+     - moderate
+     - Stated in the specification: 102.4 Mpixel/s is the rate within a strip's rows; keeping the line rate across strips needs N >= 42 and about 5 rows of source buffer. No area change (32 slots would double the banks).
+     - ``test=workload`` (``FIGURE fused_mpixel_per_s`` over whole rows)
+   * - T3
+     - Strip numbers modulo 4 alias when a camera runs free (a dropped or disabled camera streams at the full link rate) and comes back four strips off.
+     - moderate
+     - Disabled and out-of-sync cameras are paced like cameras in sync, so none gets more than one strip ahead; a source must not deliver a strip passed by two or more.
+     - ``test=disable``; stated as a source condition
+   * - T4
+     - When a CAM_EN change takes effect between strip starts was undefined; a disable within a strip lost the strip boundary and fused the next strip's rows.
+     - moderate
+     - Each partition takes its enable at the strip's first fed pixel for the whole strip, and keeps a disabled camera's markers.
+     - ``test=disable``
+   * - T5
+     - BIST entry waited only for enabled cameras, while a disabled camera still writes its banks; a camera in reset never acknowledged.
+     - moderate
+     - BIST waits for all four acknowledgements; a camera in reset acknowledges at once; a stopped camera clock must be held in reset.
+     - ``test=bist``
+   * - T6
+     - A coefficient write while the camera's commit is pending held the APB bus until the next strip start, possibly for ever.
+     - moderate
+     - A pending commit is copied at once when no strip is in progress, so the wait is at most one strip; an APB reset cancels a waiting write.
+     - ``test=commit``
+   * - T7
+     - Meetings of requests with no stated outcome: NORM_S and VIEW writes during a strip, PRIME_LIMIT during a wait, START with ABORT, BIST while a start is pending, core reset during BIST, the first access after each reset.
+     - moderate
+     - Outcomes added to the interface's table and the Resets section.
+     - ``test=resets``, ``test=bist``
+   * - T8
+     - The camera link's cam_X_first to cam_X_ready path had 0.70 ns after the 4.5 ns input and output budgets.
+     - moderate
+     - cam_X_ready comes from a register and no longer looks at the beat; hgt_ready's dependence on hgt_valid and hgt_first is one gate from registered terms.
+     - ``signoff run --early`` and placed timing of both levels
+   * - T9
+     - IDCODE 0x00F50001 decodes as part 0x0F50, not 0x00F5.
+     - minor
+     - The description now says part 0x0F50.
+     - ``test=bist`` (IDCODE read)
+   * - T10
+     - The seed at index 0 was stated as 130561 where the formula gives 130562, and fus_weight's wording contradicted its value.
+     - minor
+     - Both corrected.
+     - model/test_model.py
+   * - T11
+     - hgt_first in the middle of a row and N above 4096 had no stated outcome.
+     - minor
+     - hgt_first anywhere abandons the strip; N above 4096 is a source error.
+     - stated only
+   * - T12
+     - The reset length assumed running partner clocks, while tap_tck is often stopped.
+     - minor
+     - Every partner copy of a reset asserts asynchronously; only its release waits for a running clock.
+     - ``test=resets``
+   * - T13
+     - An enabled camera held in reset made every strip start wait the full prime limit.
+     - minor
+     - A camera whose crossing is in reset or not live reports win_ahead, so the start does not wait for it.
+     - ``test=resets``

@@ -31,7 +31,8 @@ port               dir  width  meaning
 =================  ===  =====  ==================================================
 ``fus_valid``      out  1      a fused pixel is presented for one cycle
 ``fus_intensity``  out  16     fused intensity
-``fus_weight``     out  16     weight sum, Q2.14 (sum of the four weights / 4)
+``fus_weight``     out  16     weight sum, Q2.14 (the sum of the four Q0.16
+                               weights shifted right by 2)
 ``fus_first``      out  1      pixel (0, 0) of a strip
 ``fus_last``       out  1      pixel (255, N-1) of a strip
 =================  ===  =====  ==================================================
@@ -97,8 +98,10 @@ port               dir  width  meaning
 Height protocol
 ---------------
 
-``hgt_ready`` may depend on ``hgt_valid``, ``hgt_first`` and ``hgt_strip``: at
-a strip's first pixel it stays low until the strip can start. Once
+``hgt_ready`` may depend on ``hgt_valid`` and ``hgt_first``: at a strip's
+first pixel it stays low until the strip can start. That dependence is one
+gate deep, from registered terms, so that the 3.5 ns input and output budgets
+leave time for it. Once
 ``hgt_valid`` is high with ``hgt_first`` the source holds the pixel until it
 is accepted. A row's 256 pixels come on consecutive cycles; the top never
 lowers ``hgt_ready`` inside a row except for a core reset or BIST entry, both
@@ -117,11 +120,12 @@ A camera strip for a height strip of N rows carries N + 14 rows of 64 beats,
 the first beat with ``cam_X_first`` and the strip number. Height row r is
 fused from camera rows r to r + 14. The camera must have delivered rows
 0 to 14 before the height strip's first pixel is accepted; the top holds that
-pixel for up to ``64 * PRIME_LIMIT`` cycles for it. ``cam_X_ready`` is low
-when the window has no free slot, when the core side is in reset or BIST, in
-the camera's own reset, and on a ``cam_X_first`` beat while the previous
-strip marker is unacknowledged. It is high while beats are discarded after a
-reset or BIST until ``cam_X_first``.
+pixel for up to ``64 * PRIME_LIMIT`` cycles for it. ``cam_X_ready`` comes
+from a register and does not depend on ``cam_X_valid``, ``cam_X_first`` or the
+data. It is low when the window has no free slot, when the core side is in
+reset, BIST or not yet live, in the camera's own reset, and while a strip
+marker is unacknowledged (a few cycles after each ``cam_X_first`` beat). It is
+high while beats are discarded after a reset or BIST until ``cam_X_first``.
 
 A camera is out of sync for a strip, and its samples carry weight 0, when it
 is disabled, reset, late with its first 15 rows, ahead by one strip, or short
@@ -192,9 +196,12 @@ Writes go to the shadow set. A write of 1 to ``COMMIT`` bit c sets that
 camera's commit pending. At the next strip start (the strip's first fed
 pixel) the shadow sets of every camera with a pending commit are copied to
 its active sets, the pending bit clears, and the strip is computed entirely
-with the new sets. A write to a camera's coefficient registers while its
-commit is pending waits (``apb_pready`` low) until the commit has been
-copied, so a set is never torn; reads return the shadow set at once.
+with the new sets. When the partition has no strip in
+progress (from the last fed pixel's bank read to the next strip's first fed
+pixel) a pending commit is copied at once. A write to a camera's coefficient
+registers while its commit is pending waits (``apb_pready`` low) until the
+commit has been copied, so a set is never torn; the wait lasts at most until
+the end of the strip in progress. Reads return the shadow set at once.
 
 TAP
 ---
@@ -206,7 +213,7 @@ Test-Logic-Reset (by ``tap_trst_n`` or five TMS cycles high) selects
 ===========  ===========  ======  ============================================
 instruction  code         DR      meaning
 ===========  ===========  ======  ============================================
-IDCODE       0001         32      0x00F50001 (version 0, part 0x00F5,
+IDCODE       0001         32      0x00F50001 (version 0, part 0x0F50,
                                   manufacturer field 0)
 BIST_CTRL    1000         2       bit 0 START, bit 1 ABORT, applied at
                                   Update-DR; Capture-DR loads {RUNNING, DONE}
@@ -307,4 +314,17 @@ APB reset during an access                 the access is abandoned; a write that
 core reset during an APB access            the access ends with PSLVERR
 BIST status read while BIST runs           ``FAIL`` bits may change between reads; after
                                            ``DONE`` they are stable
+``NORM_S`` or ``VIEW`` write during a       takes effect at once; the pixels in the pipeline
+strip                                      then (about 40) may use old and new values mixed,
+                                           in either order
+``PRIME_LIMIT`` write during a strip-start  the running wait compares against the new value
+wait
+START and ABORT in one Update-DR           ABORT wins and no run starts
+START while a run is in progress           ignored
+BIST request while a strip start is        the pixel stays held; after BIST it is taken as a
+pending                                    strip's first pixel again and waits for priming
+core reset during BIST                     the run is abandoned, ``DONE`` and ``FAIL`` clear,
+                                           and the macros leave BIST with the reset
+APB reset while a coefficient write        the write is cancelled on the core side and not
+waits on a pending commit                  done
 =========================================  ==================================================

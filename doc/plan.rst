@@ -47,10 +47,19 @@ its lower neighbour, so at the line rate the latency is 288 + 44 = 332
 cycles. The last row of a strip is fed by a flush right after the strip's
 last pixel, so its pixels wait 256 + 44 = 300 cycles.
 
+Between strips the top holds the next strip's first pixel for about 1,320
+cycles after the previous strip's last pixel: 256 for the flush, then about
+1,060 while each camera writes 14 more rows of its next strip at the link's
+full rate (the window can take only one row of the next strip before the old
+strip's last row has been read). The 102.4 Mpixel/s is the rate within the
+rows of a strip. A source that must keep 400,000 rows/s across strips needs
+N of at least 42 and a buffer of about 5 rows.
+
 Height stream
 -------------
 
-A strip is N rows of 256 heights (1 <= N <= 4096). The source marks the
+A strip is N rows of 256 heights (1 <= N <= 4096; a longer strip is a source
+error). The source marks the
 first pixel of a strip with ``hgt_first`` and the last with ``hgt_last``, and
 gives the strip a 2-bit number ``hgt_strip`` (valid with ``hgt_first``)
 that increments by one from strip to strip. The camera sources number their
@@ -67,8 +76,8 @@ each row's 256 pixels on consecutive cycles and the top never lowers
 * never otherwise.
 
 After a core reset or a BIST run the top accepts and discards pixels until a
-pixel with ``hgt_first``. ``hgt_first`` inside a running strip abandons that
-strip: rows already fed complete, rows not yet fed are never output, and the
+pixel with ``hgt_first``. ``hgt_first`` anywhere inside a running strip, in a row or between rows,
+abandons that strip: rows already fed complete, rows not yet fed are never output, and the
 new strip starts as usual. ``hgt_last`` must come with the 256th pixel of a
 row; otherwise the output is undefined until the next ``hgt_first``.
 
@@ -251,7 +260,7 @@ Blend
 * ``sw = w_n + w_e + w_s + w_w`` (18 bits);
 * ``sv = w_n * s_n + w_e * s_e + w_s * s_s + w_w * s_w`` (34 bits), with s the
   samples;
-* ``fus_weight = sw >> 2``;
+* ``fus_weight = sw >> 2``, the weight sum in Q2.14;
 * ``fus_intensity = floor(sv / sw)``, or 0 when sw = 0.
 
 Fused pixels leave in raster order, ``fus_first`` with (0, 0) and
@@ -305,8 +314,17 @@ Markers and strip start
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core side holds one waiting marker (``next``). It takes and acknowledges
-a marker from the camera side whenever ``next`` is empty. A disabled camera's
-markers are taken and dropped at once.
+a marker from the camera side whenever ``next`` is empty. Because the camera
+side sends no marker while one is unacknowledged, a camera that is in sync,
+out of sync or disabled is paced alike and never gets more than one strip
+ahead of the height stream. While no strip start is pending, a marker in
+``next`` whose number is not the current strip's number plus one is dropped at
+once, so a camera that arrives late for a strip streams through it (its rows
+are released as they complete) and is primed for the next one.
+
+The 2-bit strip numbers are enough because of that pacing. A camera source
+must not deliver a strip that the height stream has passed by two strips or
+more; it skips to the current one, since numbers would otherwise alias.
 
 While a strip start is pending the top presents the strip's number on
 ``pix_strip`` with ``pix_pend`` high. Against it each partition reports, with
@@ -314,8 +332,9 @@ d = (next strip - pending strip) mod 4:
 
 * ``win_ready``: ``next`` holds a marker with d = 0 and the camera has
   completed its first 15 rows (``completed - base >= 15``);
-* ``win_ahead``: ``next`` holds a marker with d = 1, so the camera is already
-  on a later strip and will not deliver this one.
+* ``win_ahead``: the camera will not deliver this strip, because ``next``
+  holds a marker with d = 1 or because its crossing is in reset or not yet
+  live.
 
 A marker with d = 2 or 3 is behind the height stream; the partition drops it
 while ``pix_pend`` is high.
@@ -323,8 +342,11 @@ while ``pix_pend`` is high.
 The top accepts the strip's first pixel when every enabled camera reports
 ``win_ready`` or ``win_ahead``, or when ``64 * PRIME_LIMIT`` cycles have passed
 since the first pixel was presented. When the strip's first fed pixel
-(``pix_first``) reaches a partition, the camera is in sync for the strip if it
-is enabled and reports ``win_ready`` at that cycle. The marker then becomes
+(``pix_first``) reaches a partition, the partition takes its enable
+(``cfg_enable``, the ``CAM_EN`` bit) for the whole strip, and the camera is
+in sync for the strip if it is enabled and reports ``win_ready`` at that
+cycle. A disabled camera's markers follow the same rules as an enabled one's;
+it is only never in sync and never waited for. The marker then becomes
 the strip's base and ``head = base``. An enabled camera that is not in sync
 is marked lost (``win_lost`` for one cycle, sticky in ``STATUS``). A marker
 with d = 1 stays in ``next``; any other marker is dropped.
@@ -405,10 +427,22 @@ the row decision before a camera reset keep their validity and are read
 before the camera can write again.
 
 Minimum reset length: every reset must be held low for at least 160 ns, which
-is 4 cycles of the slowest clock (``tap_tck``, 40 ns) and at least 4 cycles of
-every clock that shares a crossing with it, with those clocks running. That
-covers the two-flop synchronizers of every partner domain and the
-handshakes. The pipelines are cleared asynchronously and need no clock cycles.
+is 4 cycles of the slowest clock (``tap_tck``, 40 ns), and for at least 4
+cycles of every running clock that shares a crossing with it. That covers the
+two-flop synchronizers of every partner domain and the handshakes. Every copy
+of a reset in a partner domain asserts asynchronously, so a stopped partner
+clock (``tap_tck`` is often stopped) still sees it at once; only the release
+waits for that clock. The pipelines are cleared asynchronously and need no
+clock cycles.
+
+A reset ends for a port when the port's own domain and the logic behind it
+are out of reset: ``hgt_ready`` can rise from 3 core cycles after
+``core_rst_n`` rises, an APB access that starts 3 or more ``apb_pclk`` cycles
+after the later of ``core_rst_n`` and ``apb_presetn`` rises completes
+normally, and ``cam_X_ready`` can rise once the crossing's two sides have
+seen each other live, within 12 cycles of ``cam_X_clk`` after the later of the
+two resets rises. An access presented earlier is held or, on APB, ends with
+PSLVERR.
 
 Memory BIST
 -----------
@@ -423,8 +457,10 @@ switches port A's clock between the camera clock and ``core_clk``.
    controller waits 64 cycles for the pipeline to drain.
 2. ``bist_quiesce`` is raised to every partition. It clears both sides of the
    camera crossing as a reset does, and the camera side acknowledges with its
-   ``ready`` and A_MEN low. The controller waits for the acknowledgement of
-   every enabled camera.
+   ``ready`` and A_MEN low. The controller waits for the acknowledgement of all
+   four cameras, disabled ones too, since their banks are written like the
+   others'. A camera in reset acknowledges at once; a camera whose clock is
+   stopped must be held in reset.
 3. With every MEN low, the BIST enables of all macros are raised, and two idle
    cycles follow.
 4. March C- runs with a solid background and then a checkerboard one:
