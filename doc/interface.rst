@@ -140,35 +140,80 @@ crossing. Offsets are byte addresses. An access to an offset not listed ends
 with PSLVERR, reads 0 and writes nothing. During a core reset every access
 ends with PSLVERR and reads 0.
 
-=======================  ====  ======  =========  ================================
-offset                   type  bits    reset      meaning
-=======================  ====  ======  =========  ================================
-0x000 ``ID``             RO    31:0    0x4F564631 block identifier
-0x004 ``CTRL``           RW    3:0     0xF        ``CAM_EN``, camera enables (bit 0
-                                                  n, 1 e, 2 s, 3 w), taken at each
-                                                  strip start
-0x008 ``STATUS``         RO    3:0     0          ``SYNC``, camera in sync for the
-                                                  current strip
-                         W1C   7:4     0          ``LOST``, sticky: the camera was
-                                                  enabled and not in sync at a
-                                                  strip start, or dropped out
-                                                  within a strip
-                         RO    8       0          ``ACTIVE``, a strip is being fed
-                         RO    9       0          ``BIST``, memory BIST entered or
-                                                  running
-0x00C ``PRIME_LIMIT``    RW    15:0    0x0040     strip-start wait, in units of 64
-                                                  core cycles
-0x010 ``NORM_S``         RW    15:0    0x0000     S of the normal, unsigned
-0x014 ``COMMIT``         RW    3:0     0          write 1 to request a commit of a
-                                                  camera's shadow coefficients;
-                                                  read: commit pending; writing 0
-                                                  has no effect
-0x020 + 16c ``VIEW_X``   RW    15:0    0x0000     camera c view direction x, Q1.14 signed
-0x024 + 16c ``VIEW_Y``   RW    15:0    0x0000     y component
-0x028 + 16c ``VIEW_Z``   RW    15:0    0x0000     z component
-0x100 + 256c + 64j + 4r  RW    see     0          coefficient r of set j of camera
-``COEF``                       below              c (shadow)
-=======================  ====  ======  =========  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 10 52
+
+   * - offset
+     - type
+     - bits
+     - reset
+     - meaning
+   * - 0x000 ``ID``
+     - RO
+     - 31:0
+     - 0x4F564631
+     - block identifier
+   * - 0x004 ``CTRL``
+     - RW
+     - 3:0
+     - 0xF
+     - ``CAM_EN``, camera enables (bit 0 n, 1 e, 2 s, 3 w), taken by each partition at each strip start
+   * - 0x008 ``STATUS``
+     - RO
+     - 3:0
+     - 0
+     - ``SYNC``, camera in sync for the current strip
+   * - 
+     - W1C
+     - 7:4
+     - 0
+     - ``LOST``, sticky: the camera was enabled and not in sync at a strip start, or dropped out within a strip
+   * - 
+     - RO
+     - 8
+     - 0
+     - ``ACTIVE``, a strip is being fed
+   * - 
+     - RO
+     - 9
+     - 0
+     - ``BIST``, memory BIST entered or running
+   * - 0x00C ``PRIME_LIMIT``
+     - RW
+     - 15:0
+     - 0x0040
+     - strip-start wait, in units of 64 core cycles
+   * - 0x010 ``NORM_S``
+     - RW
+     - 15:0
+     - 0x0000
+     - S of the normal, unsigned
+   * - 0x014 ``COMMIT``
+     - RW
+     - 3:0
+     - 0
+     - write 1 to request a commit of a camera's shadow coefficients; read: commit pending; writing 0 has no effect
+   * - 0x020 + 16c ``VIEW_X``
+     - RW
+     - 15:0
+     - 0x0000
+     - camera c view direction x, Q1.14 signed
+   * - 0x024 + 16c ``VIEW_Y``
+     - RW
+     - 15:0
+     - 0x0000
+     - y component, Q1.14 signed
+   * - 0x028 + 16c ``VIEW_Z``
+     - RW
+     - 15:0
+     - 0x0000
+     - z component, Q1.14 signed
+   * - 0x100 + 256c + 64j + 4r ``COEF``
+     - RW
+     - see below
+     - 0
+     - coefficient r of set j of camera c (shadow)
 
 Cameras are numbered c = 0 (n), 1 (e), 2 (s), 3 (w). Signed register fields
 read back sign-extended to 32 bits; writes take the low bits.
@@ -240,91 +285,94 @@ north edge, as at the top. Everything else is on ``core_clk`` at its south
 edge. Every input below is sampled by a register and every output comes from
 a register.
 
-===================  ===  =====  =================================================
-port                 dir  width  meaning
-===================  ===  =====  =================================================
-``core_clk``         in   1      core clock
-``core_rst_n``       in   1      core reset
-``pix_valid``        in   1      a fed pixel
-``pix_x``            in   8      its column
-``pix_y``            in   12     its row within the strip
-``pix_height``       in   16     h(x, y)
-``pix_first``        in   1      first fed pixel of a strip (0, 0)
-``pix_last``         in   1      last fed pixel of a strip
-``pix_pend``         in   1      a strip start is pending
-``pix_strip``        in   2      number of the pending or current strip
-``win_ready``        out  1      primed for the pending strip
-``win_ahead``        out  1      holds a marker one strip ahead
-``win_sync``         out  1      in sync for the current strip
-``win_lost``         out  1      one-cycle pulse: marked lost
-``smp_valid``        out  1      a sample, 24 cycles after its ``pix_valid``
-``smp_value``        out  16     interpolated intensity, 0 when not ok
-``smp_ok``           out  1      the sample is valid
-``cfg_enable``       in   1      camera enable (``CAM_EN`` bit)
-``cfg_write``        in   1      write ``cfg_wdata`` to coefficient ``cfg_addr``
-``cfg_read``         in   1      read coefficient ``cfg_addr``
-``cfg_addr``         in   6      {set j[1:0], register r[3:0]}
-``cfg_wdata``        in   32     write data
-``cfg_rdata``        out  32     read data, the cycle after ``cfg_read``
-``cfg_commit``       in   1      one-cycle request to commit
-``cfg_pending``      out  1      commit pending
-``bist_en``          in   1      BIST enables of the four banks
-``bist_quiesce``     in   1      stop and clear the camera crossing
-``bist_quiesce_ack`` out  1      the camera side is stopped
-``bist_wr``          in   1      BIST write at ``bist_addr`` through port A
-``bist_rd``          in   1      BIST read at ``bist_addr`` through port B
-``bist_addr``        in   9      word address
-``bist_bg``          in   1      0 solid, 1 checkerboard background
-``bist_val``         in   1      data value b
-``bist_clear``       in   1      clear the sticky fail bits
-``bist_fail``        out  4      sticky fail per bank (e0, e1, o0, o1)
-``scan_en``          in   1      scan shift enable
-``test_mode``        in   1      scan test mode
-``scan_in``          in   6      chain inputs (0 to 4 core, 5 camera)
-``scan_out``         out  6      chain outputs
-===================  ===  =====  =================================================
+=====================  ===  =====  =================================================
+port                   dir  width  meaning
+=====================  ===  =====  =================================================
+``core_clk``           in   1      core clock
+``core_rst_n``         in   1      core reset
+``pix_valid``          in   1      a fed pixel
+``pix_x``              in   8      its column
+``pix_y``              in   12     its row within the strip
+``pix_height``         in   16     h(x, y)
+``pix_first``          in   1      first fed pixel of a strip (0, 0)
+``pix_last``           in   1      last fed pixel of a strip
+``pix_pend``           in   1      a strip start is pending
+``pix_strip``          in   2      number of the pending or current strip
+``win_ready``          out  1      primed for the pending strip
+``win_ahead``          out  1      holds a marker one strip ahead
+``win_sync``           out  1      in sync for the current strip
+``win_lost``           out  1      one-cycle pulse: marked lost
+``smp_valid``          out  1      a sample, 24 cycles after its ``pix_valid``
+``smp_value``          out  16     interpolated intensity, 0 when not ok
+``smp_ok``             out  1      the sample is valid
+``cfg_enable``         in   1      camera enable (``CAM_EN`` bit)
+``cfg_write``          in   1      write ``cfg_wdata`` to coefficient ``cfg_addr``
+``cfg_read``           in   1      read coefficient ``cfg_addr``
+``cfg_addr``           in   6      {set j[1:0], register r[3:0]}
+``cfg_wdata``          in   32     write data
+``cfg_rdata``          out  32     read data, the cycle after ``cfg_read``
+``cfg_commit``         in   1      one-cycle request to commit
+``cfg_pending``        out  1      commit pending
+``bist_en``            in   1      BIST enables of the four banks
+``bist_quiesce``       in   1      stop and clear the camera crossing
+``bist_quiesce_ack``   out  1      the camera side is stopped
+``bist_wr``            in   1      BIST write at ``bist_addr`` through port A
+``bist_rd``            in   1      BIST read at ``bist_addr`` through port B
+``bist_addr``          in   9      word address
+``bist_bg``            in   1      0 solid, 1 checkerboard background
+``bist_val``           in   1      data value b
+``bist_clear``         in   1      clear the sticky fail bits
+``bist_fail``          out  4      sticky fail per bank (e0, e1, o0, o1)
+``scan_en``            in   1      scan shift enable
+``test_mode``          in   1      scan test mode
+``scan_in``            in   6      chain inputs (0 to 4 core, 5 camera)
+``scan_out``           out  6      chain outputs
+=====================  ===  =====  =================================================
 
 Requests that meet
 ------------------
 
-=========================================  ==================================================
-case                                       outcome
-=========================================  ==================================================
-APB write to a coefficient and a strip     the commit copies the shadow as it was before the
-start with a pending commit in one cycle   write; the write waits until the copy is done
-``COMMIT`` write and a strip start in one  the request is too late for that strip and is
-cycle                                      taken at the next strip start
-APB write to ``CTRL`` and a strip start    the enables are sampled at the strip start with
-in one cycle                               the value before the write
-``STATUS`` read while a camera drops out   the read returns the value of one core cycle; the
-                                           order between the read and the event is free
-W1C of ``LOST`` and a new loss of the      the bit stays set
-same camera in one cycle
-BIST start during traffic                  the strip in progress is abandoned; pixels already
-                                           fed come out, then no fused output until a new
-                                           strip after BIST
-BIST start during a pending APB access     the access completes normally; registers are not
-                                           touched by BIST
-``cam_X_first`` during the flush of the    the marker is taken if ``next`` is empty, or waits
-strip's last row                           with ``cam_X_ready`` low until it is
-camera reset during a transfer between     the transfer is cancelled; both sides start from
-the camera and core sides                  zero counts after both are out of reset
-APB reset during an access                 the access is abandoned; a write that had reached
-                                           the core side is done, otherwise not
-core reset during an APB access            the access ends with PSLVERR
-BIST status read while BIST runs           ``FAIL`` bits may change between reads; after
-                                           ``DONE`` they are stable
-``NORM_S`` or ``VIEW`` write during a       takes effect at once; the pixels in the pipeline
-strip                                      then (about 40) may use old and new values mixed,
-                                           in either order
-``PRIME_LIMIT`` write during a strip-start  the running wait compares against the new value
-wait
-START and ABORT in one Update-DR           ABORT wins and no run starts
-START while a run is in progress           ignored
-BIST request while a strip start is        the pixel stays held; after BIST it is taken as a
-pending                                    strip's first pixel again and waits for priming
-core reset during BIST                     the run is abandoned, ``DONE`` and ``FAIL`` clear,
-                                           and the macros leave BIST with the reset
-APB reset while a coefficient write        the write is cancelled on the core side and not
-waits on a pending commit                  done
-=========================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - APB write to a coefficient and a strip start with a pending commit in one cycle
+     - the commit copies the shadow as it was before the write; the write waits until the copy is done
+   * - ``COMMIT`` write and a strip start in one cycle
+     - the request is too late for that strip and is taken at the next strip start
+   * - APB write to ``CTRL`` and a strip start in one cycle
+     - the enables are taken at the strip start with the value before the write
+   * - ``STATUS`` read while a camera drops out
+     - the read returns the value of one core cycle; the order between the read and the event is free
+   * - W1C of ``LOST`` and a new loss of the same camera in one cycle
+     - the bit stays set
+   * - BIST start during traffic
+     - the strip in progress is abandoned; pixels already fed come out, then no fused output until a new strip after BIST
+   * - BIST start during a pending APB access
+     - the access completes normally; registers are not touched by BIST
+   * - ``cam_X_first`` during the flush of the strip's last row
+     - the marker is taken if ``next`` is empty, or waits with ``cam_X_ready`` low until it is
+   * - camera reset during a transfer between the camera and core sides
+     - the transfer is cancelled; both sides start from zero counts after both are out of reset
+   * - APB reset during an access
+     - the access is abandoned; a write that had reached the core side is done, otherwise not
+   * - core reset during an APB access
+     - the access ends with PSLVERR
+   * - BIST status read while BIST runs
+     - ``FAIL`` bits may change between reads; after ``DONE`` they are stable
+   * - ``NORM_S`` or ``VIEW`` write during a strip
+     - takes effect at once; the pixels in the pipeline then (about 40) may use old and new values mixed, in either order
+   * - ``PRIME_LIMIT`` write during a strip-start wait
+     - the running wait compares against the new value
+   * - START and ABORT in one Update-DR
+     - ABORT wins and no run starts
+   * - START while a run is in progress
+     - ignored
+   * - BIST request while a strip start is pending
+     - the pixel stays held; after BIST it is taken as a strip's first pixel again and waits for priming
+   * - core reset during BIST
+     - the run is abandoned, ``DONE`` and ``FAIL`` clear, and the macros leave BIST with the reset
+   * - APB reset while a coefficient write waits on a pending commit
+     - the write is cancelled on the core side and not done
