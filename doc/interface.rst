@@ -31,8 +31,8 @@ port               dir  width  meaning
 =================  ===  =====  ==================================================
 ``fus_valid``      out  1      a fused pixel is presented for one cycle
 ``fus_intensity``  out  16     fused intensity
-``fus_weight``     out  16     weight sum, Q2.14 (the sum of the four Q0.16
-                               weights shifted right by 2)
+``fus_weight``     out  16     weight sum, Q2.14 (the sum of the four Q0.10
+                               weights shifted left by 4)
 ``fus_first``      out  1      pixel (0, 0) of a strip
 ``fus_last``       out  1      pixel (255, N-1) of a strip
 =================  ===  =====  ==================================================

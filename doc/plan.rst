@@ -211,35 +211,44 @@ the address register to the data register.
 Top arithmetic
 --------------
 
+The weights only scale the blend, so the normal and the weights are kept to
+about ten bits, which is more than the blend needs and keeps the top's
+multipliers small. The samples and the blend keep 16 bits.
+
 Normal
 ~~~~~~
 
 For fed pixel (x, y), with edges replicated:
 
 * ``dx = h(x+1, y) - h(x-1, y)`` and ``dy = h(x, y+1) - h(x, y-1)``
-  (17-bit signed);
-* ``q = dx^2 + dy^2 + S^2``, where S is the register ``NORM_S`` (twice the
-  pixel pitch in height units, 16-bit unsigned).
+  (17-bit signed), and S, the register ``NORM_S`` (twice the pixel pitch in
+  height units, 16-bit unsigned);
+* ``a = max(|dx|, |dy|, S)`` and ``sh = max(0, L - 10)``, where L is the
+  number of bits of a (0 for a = 0);
+* ``dxs = dx >> sh``, ``dys = dy >> sh``, ``ss = S >> sh``, so that each lies
+  in [-1024, 1023];
+* ``q = dxs^2 + dys^2 + ss^2`` (22 bits).
 
 If q = 0 every weight of the pixel is 0. Otherwise the reciprocal square root
 is found from a normalized q:
 
-* k is the largest integer from 0 to 17 with ``q * 4^k < 2^36``, and
+* k is the largest integer from 0 to 10 with ``q * 4^k < 2^22``, and
   ``qn = q * 4^k``;
-* ``m = qn >> 20`` (16 bits, from 2^14 to 2^16 - 1, standing for
-  M = m / 2^14 in [1, 4));
-* ``idx = m >> 9`` (32 to 127) and
-  ``r0 = RSEED[idx] = floor(2^19 / sqrt(2*idx + 1) + 0.5)``;
-* ``s = (r0 * r0) >> 16``, ``p = (m * s) >> 14``, ``t = 3 * 2^16 - p``,
-  ``r1 = (r0 * t) >> 17``.
+* ``m = qn >> 8`` (14 bits, from 2^12 to 2^14 - 1, standing for
+  M = m / 2^12 in [1, 4));
+* ``idx = m >> 7`` (32 to 127) and
+  ``r0 = RSEED[idx] = floor(2^15 / sqrt(2*idx + 1) + 0.5)`` (4064 at idx = 32,
+  2052 at idx = 127);
+* ``s = (r0 * r0) >> 12``, ``p = (m * s) >> 12``, ``t = 3 * 2^12 - p``,
+  ``r1 = (r0 * t) >> 13``.
 
-r1 stands for 1 / sqrt(M) at a scale of 2^-16, and 1 / sqrt(q) is
-r1 * 2^(k - 33). The normalized normal (-dx, -dy, S) / sqrt(q) is kept in
-Q1.15, each component clamped to [-32767, 32767]:
+r1 stands for 1 / sqrt(M) at a scale of 2^-12 and is at most 4095, and
+1 / sqrt(q) is r1 * 2^(k - 22). The normalized normal (-dxs, -dys, ss) /
+sqrt(q) is kept in Q0.9, each component clamped to [-511, 511]:
 
-* ``NX = clamp((-dx * r1) >> (18 - k))``;
-* ``NY = clamp((-dy * r1) >> (18 - k))``;
-* ``NZ = clamp((S * r1) >> (18 - k))``.
+* ``NX = clamp((-dxs * r1) >> (13 - k))``;
+* ``NY = clamp((-dys * r1) >> (13 - k))``;
+* ``NZ = clamp((ss * r1) >> (13 - k))``.
 
 The normal is computed while the partitions work and is delayed to meet the
 samples.
@@ -248,19 +257,20 @@ Facing weights
 ~~~~~~~~~~~~~~
 
 Camera c has a unit view direction (``VIEW_X``, ``VIEW_Y``, ``VIEW_Z``
-registers, Q1.14 signed, pointing from the surface to the camera):
+registers, Q1.14 signed, pointing from the surface to the camera), of which
+the top 11 bits are used: ``vx = VIEW_X >> 5`` and so on (Q1.9).
 
-* ``dot_c = NX * VIEW_X_c + NY * VIEW_Y_c + NZ * VIEW_Z_c``;
-* ``w_c = clamp(dot_c >> 13, 0, 65535)`` (Q0.16);
+* ``dot_c = NX * vx_c + NY * vy_c + NZ * vz_c``;
+* ``w_c = clamp(dot_c >> 8, 0, 1023)`` (Q0.10);
 * ``w_c`` is 0 if the camera's ``smp_ok`` is 0.
 
 Blend
 ~~~~~
 
-* ``sw = w_n + w_e + w_s + w_w`` (18 bits);
-* ``sv = w_n * s_n + w_e * s_e + w_s * s_s + w_w * s_w`` (34 bits), with s the
+* ``sw = w_n + w_e + w_s + w_w`` (12 bits);
+* ``sv = w_n * s_n + w_e * s_e + w_s * s_s + w_w * s_w`` (28 bits), with s the
   samples;
-* ``fus_weight = sw >> 2``, the weight sum in Q2.14;
+* ``fus_weight = sw << 4``, the weight sum in Q2.14;
 * ``fus_intensity = floor(sv / sw)``, or 0 when sw = 0.
 
 Fused pixels leave in raster order, ``fus_first`` with (0, 0) and
