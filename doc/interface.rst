@@ -138,7 +138,7 @@ Registers
 All registers are in the core domain and are reached through the APB
 crossing. Offsets are byte addresses. An access to an offset not listed ends
 with PSLVERR, reads 0 and writes nothing. During a core reset every access
-ends with PSLVERR and reads 0.
+ends with PSLVERR and reads 0, within 8 cycles of ``apb_pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,9 @@ TAP
 The TAP controller follows IEEE 1149.1 with a 4-bit instruction register.
 Test-Logic-Reset (by ``tap_trst_n`` or five TMS cycles high) selects
 ``IDCODE``. Capture-IR loads 0001. There is no boundary-scan register.
+``tap_trst_n`` is released through a two-flop synchronizer on ``tap_tck``, so
+the controller can leave Test-Logic-Reset only from the third rising edge of
+``tap_tck`` after ``tap_trst_n`` rises; TMS is held high until then.
 
 ===========  ===========  ======  ============================================
 instruction  code         DR      meaning

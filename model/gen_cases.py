@@ -34,7 +34,6 @@ H0 = 32000
 W0 = Fraction(11, 10)
 TAN30 = Fraction(577, 1000)
 SHIFT = TAN30 / PITCH
-SPLIT = 128
 U_CENTRE = 128
 V_CENTRE = 7
 
@@ -56,9 +55,9 @@ HEIGHT_SHIFT = {
 @dataclass(frozen=True)
 class Lens:
     u_start: Fraction
-    u_slope: tuple
+    u_slope: Fraction
     v_start: Fraction
-    v_slope: tuple
+    v_slope: Fraction
     u_skew: Fraction
     w_x: int
 
@@ -67,24 +66,26 @@ def ratio(text):
     return Fraction(text)
 
 
-def make_lens(u_start, u_slope_0, u_slope_1, v_start, v_slope_0, v_slope_1, u_skew, w_x):
-    return Lens(ratio(u_start), (ratio(u_slope_0), ratio(u_slope_1)), ratio(v_start),
-                (ratio(v_slope_0), ratio(v_slope_1)), ratio(u_skew), w_x)
+def make_lens(u_start, u_slope, v_start, v_slope, u_skew, w_x):
+    return Lens(ratio(u_start), ratio(u_slope), ratio(v_start), ratio(v_slope), ratio(u_skew), w_x)
 
 
-# u and v at x = 0, their slopes in sets 0 and 1, u per row, W row x term
+# u and v at x = 0, their slopes, u per row, W row x term
+#
+# The W x term carries the lens bend. One unit of it changes the u slope by
+# about -0.007 from x = 0 to x = 255, since W moves by 2^-16 per column.
 LENSES = {
-    "n": make_lens("1.8", "0.978", "0.985", "6.2", "0.0030", "-0.0028", "0.0021", 3),
-    "e": make_lens("-1.0", "0.975", "0.981", "6.4", "0.0024", "-0.0021", "-0.0017", -2),
-    "s": make_lens("1.6", "0.981", "0.976", "6.7", "-0.0026", "0.0029", "0.0013", 2),
-    "w": make_lens("2.1", "0.984", "0.991", "6.1", "0.0022", "-0.0030", "-0.0024", -3),
+    "n": make_lens("1.8", "0.9815", "6.2", "0.0001", "0.0021", -1),
+    "e": make_lens("-1.0", "0.978", "6.4", "0.0002", "-0.0017", -1),
+    "s": make_lens("1.6", "0.9785", "6.7", "0.0001", "0.0013", 1),
+    "w": make_lens("2.1", "0.9875", "6.1", "-0.0004", "-0.0024", -1),
 }
 
 
 def lens_variant(lens):
     return replace(lens,
                    u_start=lens.u_start + ratio("1.7"),
-                   u_slope=tuple(s * ratio("0.99") for s in lens.u_slope),
+                   u_slope=lens.u_slope * ratio("0.99"),
                    v_start=lens.v_start + ratio("1.3"))
 
 
@@ -103,28 +104,22 @@ def projective_row(w_row, centre, start, slope_x, slope_y, slope_h):
     return [round(centre * w + SCALE * W0 * t) for w, t in zip(w_row, terms)]
 
 
-def realistic_sets(camera, lens):
+def realistic_set(camera, lens):
     du, dv = HEIGHT_SHIFT[camera]
     w_const = round(SCALE * W0) - U_CENTRE * lens.w_x
     w_row = [lens.w_x, 0, 0, w_const]
-    sets = []
-    spans = ((0, SPLIT - 1), (SPLIT, WIDTH - 1))
-    for j, (lo, hi) in enumerate(spans):
-        u_start = lens.u_start + (lens.u_slope[0] - lens.u_slope[j]) * SPLIT
-        v_start = lens.v_start + (lens.v_slope[0] - lens.v_slope[j]) * SPLIT
-        u_row = projective_row(w_row, U_CENTRE, u_start, lens.u_slope[j], lens.u_skew, du)
-        v_row = projective_row(w_row, V_CENTRE, v_start, lens.v_slope[j], 0, dv)
-        matrix = [u_row, v_row, list(w_row)]
-        check_widths(matrix)
-        sets.append(model.CoefSet(matrix, lo, hi))
-    return sets
+    u_row = projective_row(w_row, U_CENTRE, lens.u_start, lens.u_slope, lens.u_skew, du)
+    v_row = projective_row(w_row, V_CENTRE, lens.v_start, lens.v_slope, 0, dv)
+    matrix = [u_row, v_row, list(w_row)]
+    check_widths(matrix)
+    return model.CoefSet(matrix, 0, WIDTH - 1)
 
 
 def realistic_cameras(variant=False):
     cameras = []
     for camera in model.CAMERAS:
         lens = lens_variant(LENSES[camera]) if variant else LENSES[camera]
-        cameras.append(model.Camera(True, VIEWS[camera], realistic_sets(camera, lens)))
+        cameras.append(model.Camera(True, VIEWS[camera], [realistic_set(camera, lens)]))
     return cameras
 
 
@@ -224,6 +219,15 @@ def affine_row(w_row, centre, start, slope_x, slope_y, slope_h):
     return projective_row(w_row, centre, start + slope_h * H0, slope_x, slope_y, slope_h)
 
 
+EDGE_SPAN_E = (3, 250)
+
+# Camera w: the column where U8 sits 2^18 low, u and v there, and P_2
+EDGE_WRAP_X = 24
+EDGE_WRAP_U = 100
+EDGE_WRAP_V = 4
+EDGE_WRAP_P2 = 2**17 - 2**12
+
+
 def edge_cameras():
     w_std = [2, 0, 0, round(SCALE * W0) - U_CENTRE * 2]
     cameras = []
@@ -233,46 +237,37 @@ def edge_cameras():
                           ratio(slope_h))
 
     # n: u sweeps across both window edges along x
+    u_n = row(U_CENTRE, "-1.5", "1.02", "0.13")
     v_n = row(V_CENTRE, "1.5", "0", "0.2", "5/32768")
-    n_sets = [
-        model.CoefSet([row(U_CENTRE, "-1.5", "1.02", "0.13"), v_n, list(w_std)], 0, 127),
-        model.CoefSet([row(U_CENTRE, "-1.0", "1.016", "0.11"), v_n, list(w_std)], 128, 255),
-    ]
-    cameras.append(model.Camera(True, VIEWS["n"], n_sets))
+    cameras.append(model.Camera(True, VIEWS["n"],
+                                [model.CoefSet([u_n, v_n, list(w_std)], 0, 255)]))
 
-    # e: v sweeps the window rows with the height, gap at x = 100 to 109
+    # e: v sweeps the window rows with the height, valid footprints outside the span
+    u_e = row(U_CENTRE, "2.3", "0.975")
     v_e = row(V_CENTRE, "-1", "0.0011", "0.07", "8/32768")
-    e_sets = [
-        model.CoefSet([row(U_CENTRE, "2.3", "0.975"), v_e, list(w_std)], 0, 99),
-        model.CoefSet([row(U_CENTRE, "2.9", "0.972"), v_e, list(w_std)], 110, 255),
-    ]
-    cameras.append(model.Camera(True, VIEWS["e"], e_sets))
+    cameras.append(model.Camera(True, VIEWS["e"],
+                                [model.CoefSet([u_e, v_e, list(w_std)], *EDGE_SPAN_E)]))
 
     # s: P_2 = h + x + 65496 crosses 2^16 and 2^17 at planted heights. The U and
     # V rows follow P_2, and u and v are kept small, so that a reciprocal taken
     # from the low 17 bits of an out-of-range P_2 still lands inside the window.
     w_s = [1, 0, 1, EDGE_W_CONST]
-    u_s0 = [20 * w + d for w, d in zip(w_s, [39322, 0, 0, 32768])]
-    u_s1 = [24 * w + d for w, d in zip(w_s, [37000, 0, 0, 20000])]
+    u_s = [20 * w + d for w, d in zip(w_s, [39322, 0, 0, 32768])]
     v_s = [2 * w + d for w, d in zip(w_s, [200, 3000, 0, 16384])]
-    s_sets = [
-        model.CoefSet([u_s0, v_s, list(w_s)], 0, 140),
-        model.CoefSet([u_s1, v_s, list(w_s)], 120, 255),
-    ]
-    cameras.append(model.Camera(True, VIEWS["s"], s_sets))
+    cameras.append(model.Camera(True, VIEWS["s"],
+                                [model.CoefSet([u_s, v_s, list(w_s)], 0, 255)]))
 
-    # w: U8 ramps past 2^18 along x in set 0, V8 sits 2^18 low in set 1, and in
-    # both the low 18 bits alone would give a valid footprint
-    u_w0 = [524287, 0, 0, -32 * 524287 + 32768]
-    v_w = row(V_CENTRE, "6.1", "0.004")
-    u_w1 = row(U_CENTRE, "2.0", "0.98")
-    v_w1 = list(v_w)
-    v_w1[3] -= 2**26
-    w_sets = [
-        model.CoefSet([u_w0, v_w, list(w_std)], 0, 199),
-        model.CoefSet([u_w1, v_w1, list(w_std)], 200, 255),
-    ]
-    cameras.append(model.Camera(True, VIEWS["w"], w_sets))
+    # w: U8 rises and V8 falls by about 2^11 per column. At EDGE_WRAP_X U8 is
+    # 2^18 low with V8 in range, and 128 columns on V8 is 2^18 low with U8 in
+    # range, while the low 18 bits give a valid footprint at both. V8 gives a
+    # window row in only three columns, where U8 is out of range, so this
+    # camera has no valid sample.
+    u8_wrap = -2**18 + EDGE_WRAP_U * EDGE_WRAP_P2 // 256
+    v8_wrap = EDGE_WRAP_V * EDGE_WRAP_P2 // 256
+    u_w = [2**19 - 1, 0, 0, 256 * u8_wrap - (2**19 - 1) * EDGE_WRAP_X]
+    v_w = [-2**19, 0, 0, 256 * v8_wrap + 2**19 * EDGE_WRAP_X]
+    w_w = [0, 0, 0, EDGE_WRAP_P2]
+    cameras.append(model.Camera(True, VIEWS["w"], [model.CoefSet([u_w, v_w, w_w], 0, 255)]))
 
     for camera in cameras:
         for coef_set in camera.sets:
@@ -280,42 +275,57 @@ def edge_cameras():
     return cameras
 
 
-def edge_coverage(samples):
-    """Counts of the window and range edges hit by the samples of every camera."""
-    def pre_footprint(s):
-        return s.span_ok and s.w_ok and s.uv_ok
-
-    def wrapped(s):
-        return s.span_ok and s.w_ok and s.footprint_ok
-
-    checks = {
-        "u0 = 0": lambda s: s.ok and s.u0 == 0,
-        "u0 = 254": lambda s: s.ok and s.u0 == 254,
-        "u0 = 255": lambda s: pre_footprint(s) and s.u0 == 255 and 0 <= s.v0 <= 13,
-        "v0 = 0": lambda s: s.ok and s.v0 == 0,
-        "v0 = 13": lambda s: s.ok and s.v0 == 13,
-        "v0 = 14": lambda s: pre_footprint(s) and s.v0 == 14 and 0 <= s.u0 <= 254,
-        "P_2 = 2^16 - 1": lambda s: s.p[2] == 2**16 - 1 and s.span_ok,
-        "P_2 = 2^16": lambda s: s.p[2] == 2**16 and s.ok,
-        "P_2 = 2^17 - 1": lambda s: s.p[2] == 2**17 - 1 and s.ok,
-        "P_2 = 2^17": lambda s: s.p[2] == 2**17 and s.span_ok,
-        "U8 out of range": lambda s: wrapped(s) and not model.coordinate_check(s.u8),
-        "V8 out of range": lambda s: wrapped(s) and not model.coordinate_check(s.v8),
-        "x in no span": lambda s: not s.span_ok and s.w_ok and s.uv_ok and s.footprint_ok,
-        "set 0 used": lambda s: s.ok and s.coef_set == 0,
-        "set 1 used": lambda s: s.ok and s.coef_set == 1,
-    }
-    flat = [s for camera in samples for row in camera for s in row]
-    return {name: sum(1 for s in flat if check(s)) for name, check in checks.items()}
+# Limits of the edges case: name, smp_ok of the samples that hit it, and the test
+EDGE_LIMITS = (
+    ("u0 = 0", 1, lambda s: s.ok and s.u0 == 0),
+    ("u0 = 254", 1, lambda s: s.ok and s.u0 == 254),
+    ("u0 = 255", 0, lambda s: pre_footprint(s) and s.u0 == 255 and 0 <= s.v0 <= 13),
+    ("v0 = 0", 1, lambda s: s.ok and s.v0 == 0),
+    ("v0 = 13", 1, lambda s: s.ok and s.v0 == 13),
+    ("v0 = 14", 0, lambda s: pre_footprint(s) and s.v0 == 14 and 0 <= s.u0 <= 254),
+    ("P_2 = 2^16 - 1", 0, lambda s: s.span_ok and s.p[2] == 2**16 - 1),
+    ("P_2 = 2^16", 1, lambda s: s.ok and s.p[2] == 2**16),
+    ("P_2 = 2^17 - 1", 1, lambda s: s.ok and s.p[2] == 2**17 - 1),
+    ("P_2 = 2^17", 0, lambda s: s.span_ok and s.p[2] == 2**17),
+    ("U8 out of range, V8 in range", 0,
+     lambda s: wrapped(s) and not model.coordinate_check(s.u8) and model.coordinate_check(s.v8)),
+    ("V8 out of range, U8 in range", 0,
+     lambda s: wrapped(s) and model.coordinate_check(s.u8) and not model.coordinate_check(s.v8)),
+)
+EDGE_SPAN_LIMITS = (("x below the span", 0), ("x above the span", 0))
 
 
-def overlap_uses_lower_set(cameras, samples):
-    count = 0
+def pre_footprint(s):
+    return s.span_ok and s.w_ok and s.uv_ok
+
+
+def wrapped(s):
+    return s.span_ok and s.w_ok and s.footprint_ok
+
+
+def span_only(s):
+    return not s.span_ok and s.w_ok and s.uv_ok and s.footprint_ok
+
+
+def edge_coverage(cameras, samples):
+    """Samples of all cameras that hit each limit, checked for their smp_ok."""
+    counts = {name: 0 for name, _, _ in EDGE_LIMITS}
+    counts.update((name, 0) for name, _ in EDGE_SPAN_LIMITS)
     for camera, strip in zip(cameras, samples):
-        both = [x for x in range(WIDTH)
-                if all(cs.lo <= x <= cs.hi for cs in camera.sets)]
-        count += sum(1 for row in strip for x in both if row[x].ok and row[x].coef_set == 0)
-    return count
+        lo = min(coef_set.lo for coef_set in camera.sets)
+        hi = max(coef_set.hi for coef_set in camera.sets)
+        for row in strip:
+            for x, s in enumerate(row):
+                hits = [(name, ok) for name, ok, check in EDGE_LIMITS if check(s)]
+                if span_only(s) and x < lo:
+                    hits.append(EDGE_SPAN_LIMITS[0])
+                if span_only(s) and x > hi:
+                    hits.append(EDGE_SPAN_LIMITS[1])
+                for name, ok in hits:
+                    if s.ok != ok:
+                        raise ValueError(f"{name}: sample with smp_ok = {int(s.ok)}")
+                    counts[name] += 1
+    return counts
 
 
 # Steep case: NORM_S = 0, so flat pixels have q = 0 and steps clamp the normal
@@ -379,12 +389,14 @@ def build_cases():
                       "N = 5, following odd3"))
     cases.append(Case("edges", 0, edge_heights(random.Random(0x4F5613)), edges.images,
                       edge_cameras(), NORM_S,
-                      "footprints on every window edge, W and U8/V8 limits, span gap"))
+                      "footprints on every window edge, W and U8/V8 limits, x outside\n"
+                      "the span at both ends (the choice between sets and overlapping\n"
+                      "spans need two sets and are not tested)"))
     heights, images = commit.strip(0, 8)
     cases.append(Case("commit_a", 1, heights, images, realistic, NORM_S,
-                      "coefficient sets A"))
+                      "coefficient set A"))
     cases.append(Case("commit_b", 2, heights, images, variant, NORM_S,
-                      "same data as commit_a with coefficient sets B"))
+                      "same data as commit_a with coefficient set B"))
     flat_heights = [[H0] * WIDTH for _ in range(2)]
     cases.append(Case("flat", 3, flat_heights, flat.images, realistic, NORM_S,
                       "constant heights, weights from the view z components"))
@@ -407,6 +419,8 @@ def run_case(case):
     for addr, data in writes:
         registers.write(addr, data)
     cameras = registers.strip_start()
+    if any(len(camera.sets) != model.COEF_SETS for camera in case.cameras):
+        raise ValueError(f"{case.name}: every camera needs {model.COEF_SETS} coefficient sets")
     for decoded, intended in zip(cameras, case.cameras):
         if decoded.view != intended.view or any(
                 a.m != b.m or (a.lo, a.hi) != (b.lo, b.hi)
@@ -483,13 +497,15 @@ FILE_TABLE = [
     ("height.hex", "16", "N x 256 heights in raster order"),
     ("cam_X.hex", "64", "(N + 14) x 64 camera beats, pixel 4k in bits 15:0"),
     ("sample_X.hex", "36", "per height pixel: bit 32 ``smp_ok``, bits 31:16 the facing"),
-    ("", "", "weight before the ``smp_ok`` mask, bits 15:0 ``smp_value``"),
+    ("", "", "weight (0 to 1023) before the ``smp_ok`` mask, bits 15:0"),
+    ("", "", "``smp_value``"),
     ("expect.hex", "32", "per height pixel: {``fus_intensity``, ``fus_weight``} with all"),
     ("", "", "cameras in sync"),
 ]
 
 
 def readme(cases, statistics):
+    writes = len(model.config_writes(0xF, PRIME_LIMIT, NORM_S, cases[0].cameras))
     lines = [
         "Test cases",
         "==========",
@@ -505,6 +521,13 @@ def readme(cases, statistics):
     lines += simple_table(("file", "width", "contents"), FILE_TABLE)
     lines += [
         "",
+        "The configuration writes ``CTRL``, ``PRIME_LIMIT``, ``NORM_S``, the view",
+        "registers, the 13 ``COEF`` registers of set 0 of every camera and",
+        f"``COMMIT``, {writes} writes in all. The cases are for",
+        f"``COEF_SETS`` = {model.COEF_SETS}, so every camera has one coefficient set, and its",
+        "projective matrix also carries the lens terms. Its span is 0 to 255",
+        "except where the edges case below gives another.",
+        "",
         "When a camera is out of sync for a row, its weight is 0 and the fused",
         "result is found again from the sample files with the blend rule of the",
         "specification.",
@@ -513,9 +536,26 @@ def readme(cases, statistics):
     rows = []
     for case in cases:
         valid = " / ".join(f"{100 * v:.1f}" for v in statistics[case.name]["valid"])
-        rows.append((case.name, str(len(case.heights)), str(case.strip), valid, case.purpose))
+        first, *more = case.purpose.split("\n")
+        rows.append((case.name, str(len(case.heights)), str(case.strip), valid, first))
+        rows.extend(("", "", "", "", line) for line in more)
     lines += simple_table(("case", "N", "strip", "valid samples n / e / s / w (%)", "contents"),
                           rows)
+    lo, hi = EDGE_SPAN_E
+    lines += [
+        "",
+        "The edges case hits each limit below in the number of samples given, all",
+        f"with the ``smp_ok`` shown. The span of camera e is {lo} to {hi}. Camera w",
+        "has no valid sample, because its U and V rows are steep ramps that only",
+        "serve to leave the U8 and V8 range.",
+        "",
+    ]
+    coverage = statistics["edges"]["coverage"]
+    expected = dict((name, ok) for name, ok, _ in EDGE_LIMITS)
+    expected.update(EDGE_SPAN_LIMITS)
+    lines += simple_table(("limit", "smp_ok", "samples"),
+                          [(name, str(expected[name]), str(count))
+                           for name, count in coverage.items()])
     return "\n".join(lines) + "\n"
 
 
@@ -529,10 +569,10 @@ def build_all():
             outputs[f"{case.name}/{name}"] = text
         statistics[case.name] = case_statistics(case, result)
         if case.name == "edges":
-            coverage = edge_coverage(result.samples)
+            coverage = edge_coverage(case.cameras, result.samples)
             missing = [name for name, count in coverage.items() if count == 0]
-            if missing or overlap_uses_lower_set(case.cameras, result.samples) == 0:
-                raise ValueError(f"edges case misses {missing or ['overlapping spans']}")
+            if missing:
+                raise ValueError(f"edges case misses {missing}")
             statistics[case.name]["coverage"] = coverage
     outputs["README.rst"] = readme(cases, statistics)
     return outputs, statistics
@@ -557,7 +597,7 @@ def main():
                   f"  intensity {stats['intensity']}  weight {stats['weight']}"
                   f"  zero weight {100 * stats['zero_weight']:.1f} %")
             for check, count in stats.get("coverage", {}).items():
-                print(f"    {check:<18} {count}")
+                print(f"    {check:<30} {count}")
 
 
 if __name__ == "__main__":

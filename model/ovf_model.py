@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 from math import isqrt
 
 CAMERAS = ("n", "e", "s", "w")
-COEF_SETS = 2
+COEF_SETS = 1
 WIDTH = 256
 BEATS = WIDTH // 4
 WINDOW_ROWS = 15
@@ -32,16 +32,12 @@ def seed_entry(k):
 SEED = [seed_entry(k) for k in range(128)]
 
 
-# Reciprocal square root seed, floor(2^19 / sqrt(2 idx + 1) + 0.5)
+# Reciprocal square root seed, floor(2^15 / sqrt(2 idx + 1) + 0.5)
 
 def rseed_entry(idx):
-    # The largest odd t with t^2 (2 idx + 1) <= 2^40 gives the rounding
-    # exactly, so no floating point is involved.
-    n = 2 * idx + 1
-    t = isqrt(2**40 // n)
-    if t % 2 == 0:
-        t -= 1
-    return (t + 1) // 2
+    # floor(2^16 / sqrt(n)) is isqrt(2^32 // n), so the rounding needs no
+    # floating point.
+    return (isqrt(2**32 // (2 * idx + 1)) + 1) // 2
 
 
 RSEED = {idx: rseed_entry(idx) for idx in range(32, 128)}
@@ -345,55 +341,72 @@ def gradients(heights, x, y):
     return dx, dy
 
 
-def normal_q(dx, dy, norm_s):
-    return dx * dx + dy * dy + norm_s * norm_s
+def block_shift(dx, dy, norm_s):
+    largest = max(abs(dx), abs(dy), norm_s)
+    return max(0, largest.bit_length() - 10)
+
+
+def normal_terms(dx, dy, norm_s):
+    sh = block_shift(dx, dy, norm_s)
+    return dx >> sh, dy >> sh, norm_s >> sh
+
+
+def normal_q(dxs, dys, ss):
+    return dxs * dxs + dys * dys + ss * ss
 
 
 def normal_exponent(q):
-    k = 17
-    while k > 0 and q * 4**k >= 2**36:
+    k = 10
+    while k > 0 and q * 4**k >= 2**22:
         k -= 1
     return k
 
 
+def rsqrt_mantissa(m):
+    r0 = RSEED[m >> 7]
+    s = (r0 * r0) >> 12
+    p = (m * s) >> 12
+    t = 3 * 2**12 - p
+    return (r0 * t) >> 13
+
+
 def rsqrt(q):
     k = normal_exponent(q)
-    qn = q * 4**k
-    m = qn >> 20
-    idx = m >> 9
-    r0 = RSEED[idx]
-    s = (r0 * r0) >> 16
-    p = (m * s) >> 14
-    t = 3 * 2**16 - p
-    r1 = (r0 * t) >> 17
-    return k, m, r1
+    m = (q * 4**k) >> 8
+    return k, m, rsqrt_mantissa(m)
 
 
 def surface_normal(dx, dy, norm_s):
-    """(NX, NY, NZ) in Q1.15, or None when q = 0."""
-    q = normal_q(dx, dy, norm_s)
+    """(NX, NY, NZ) in Q0.9, or None when q = 0."""
+    dxs, dys, ss = normal_terms(dx, dy, norm_s)
+    q = normal_q(dxs, dys, ss)
     if q == 0:
         return None
     k, _, r1 = rsqrt(q)
-    shift = 18 - k
-    nx = clamp((-dx * r1) >> shift, -32767, 32767)
-    ny = clamp((-dy * r1) >> shift, -32767, 32767)
-    nz = clamp((norm_s * r1) >> shift, -32767, 32767)
+    shift = 13 - k
+    nx = clamp((-dxs * r1) >> shift, -511, 511)
+    ny = clamp((-dys * r1) >> shift, -511, 511)
+    nz = clamp((ss * r1) >> shift, -511, 511)
     return nx, ny, nz
+
+
+def view_terms(view):
+    return tuple(component >> 5 for component in view)
 
 
 def facing_weight(normal, view):
     if normal is None:
         return 0
-    dot = normal[0] * view[0] + normal[1] * view[1] + normal[2] * view[2]
-    return clamp(dot >> 13, 0, 65535)
+    vx, vy, vz = view_terms(view)
+    dot = normal[0] * vx + normal[1] * vy + normal[2] * vz
+    return clamp(dot >> 8, 0, 1023)
 
 
 def blend(weights, values):
     sw = sum(weights)
     sv = sum(w * s for w, s in zip(weights, values))
     intensity = sv // sw if sw else 0
-    return intensity, sw >> 2
+    return intensity, sw << 4
 
 
 def output_order(rows):
@@ -410,7 +423,7 @@ class StripResult:
 
 
 def fuse_strip(cameras, norm_s, heights, camera_images, in_sync=(True,) * 4,
-               lerp_function=lerp):
+               lerp_function=lerp, normal_function=surface_normal):
     """Fused strip. camera_images[c] holds the N + 14 rows of camera strip c."""
     rows = len(heights)
     samples = []
@@ -422,7 +435,7 @@ def fuse_strip(cameras, norm_s, heights, camera_images, in_sync=(True,) * 4,
     fused = [[None] * WIDTH for _ in range(rows)]
     for x, y, _, _ in output_order(rows):
         dx, dy = gradients(heights, x, y)
-        normal = surface_normal(dx, dy, norm_s)
+        normal = normal_function(dx, dy, norm_s)
         weights = []
         values = []
         for c, cam in enumerate(cameras):

@@ -2,7 +2,7 @@
 
 import random
 import sys
-from math import sqrt
+from math import floor, sqrt
 from pathlib import Path
 
 import pytest
@@ -46,11 +46,11 @@ def load_case(name):
     return meta, registers, heights, images, samples, expect
 
 
-def sample_mismatches(name, lerp_function=model.lerp):
+def sample_mismatches(name, lerp_function=model.lerp, normal_function=model.surface_normal):
     meta, registers, heights, images, samples, _ = load_case(name)
     cameras = registers.strip_start()
     result = model.fuse_strip(cameras, registers.norm_s, heights, images,
-                              lerp_function=lerp_function)
+                              lerp_function=lerp_function, normal_function=normal_function)
     mismatches = 0
     for c in range(len(model.CAMERAS)):
         for y in range(meta[0]):
@@ -118,18 +118,44 @@ def test_reciprocal_bound_and_error():
 
 def test_rseed_table():
     assert sorted(model.RSEED) == list(range(32, 128))
+    assert (model.RSEED[32], model.RSEED[127]) == (4064, 2052)
     for idx, value in model.RSEED.items():
-        assert value == int(2**19 / sqrt(2 * idx + 1) + 0.5)
+        assert value == int(2**15 / sqrt(2 * idx + 1) + 0.5)
 
 
-def test_rsqrt_accuracy():
+def test_rsqrt_mantissa_bound_and_error():
+    worst = 0
+    for m in range(2**12, 2**14):
+        r1 = model.rsqrt_mantissa(m)
+        assert r1 <= 4095
+        worst = max(worst, abs(r1 / 2**12 * sqrt(m / 2**12) - 1))
+    assert worst < 1e-3
+
+
+def test_rsqrt_normalization():
     rng = random.Random(7)
-    values = list(range(1, 4000)) + [rng.randrange(1, 3 * 2**32) for _ in range(20000)]
+    values = list(range(1, 4000)) + [3 * 2**20, 2**22 - 1]
+    values += [rng.randrange(1, 3 * 2**20) for _ in range(20000)]
     for q in values:
         k, m, r1 = model.rsqrt(q)
-        assert 2**14 <= m < 2**16
-        assert r1 <= 2**16
-        assert abs(r1 * 2.0**(k - 33) * sqrt(q) - 1) < 1e-4
+        assert 0 <= k <= 10
+        assert 2**12 <= m < 2**14
+        assert abs(r1 * 2.0**(k - 22) * sqrt(q) - 1) < 1e-3
+
+
+def test_block_shift_range():
+    extremes = (-65535, -65534, -1025, -1024, -1023, -1, 0, 1, 1023, 1024, 65535)
+    for dx in extremes:
+        for dy in extremes:
+            for norm_s in (0, 1, 511, 1023, 1024, 2047, 65535):
+                sh = model.block_shift(dx, dy, norm_s)
+                terms = model.normal_terms(dx, dy, norm_s)
+                assert all(-1024 <= t <= 1023 for t in terms)
+                assert model.normal_q(*terms) < 2**22
+                largest = max(abs(dx), abs(dy), norm_s)
+                assert (sh == 0) == (largest < 1024)
+                if sh:
+                    assert max(abs(t) for t in terms) >= 512
 
 
 def test_lerp_between_ends():
@@ -148,6 +174,19 @@ def test_span_select_lowest_set():
     assert model.span_select(sets, 45) == (0, True)
     assert model.span_select(sets, 60) == (1, True)
     assert model.span_select(sets, 95) == (0, False)
+
+
+def test_span_select_one_set():
+    sets = [model.CoefSet(lo=3, hi=250)]
+    assert [model.span_select(sets, x)[1] for x in (2, 3, 250, 251)] == [False, True, True, False]
+    assert model.span_select([model.CoefSet(lo=0, hi=255)], 255) == (0, True)
+
+
+def test_realistic_sets_cover_strip():
+    for cameras in (REALISTIC, gen_cases.realistic_cameras(variant=True)):
+        for camera in cameras:
+            assert len(camera.sets) == model.COEF_SETS == 1
+            assert (camera.sets[0].lo, camera.sets[0].hi) == (0, 255)
 
 
 def test_w_check_limits():
@@ -187,20 +226,39 @@ def test_depth_products_fit_34_bits():
 # Top
 
 def test_flat_normal():
-    for norm_s in (1, 7, 800, 4096, 65535):
-        nx, ny, nz = model.surface_normal(0, 0, norm_s)
-        assert (nx, ny) == (0, 0)
-        assert 32760 <= nz <= 32767
+    for norm_s in range(1, 65536):
+        assert model.surface_normal(0, 0, norm_s) == (0, 0, 511)
+
+
+def normal_error(dx, dy, norm_s):
+    length = sqrt(dx * dx + dy * dy + norm_s * norm_s)
+    exact = (-512 * dx / length, -512 * dy / length, 512 * norm_s / length)
+    return max(abs(a - b) for a, b in zip(model.surface_normal(dx, dy, norm_s), exact))
+
+
+def test_normal_error():
+    # Unshifted inputs lose the final floor and the square root error, 1.3 LSB.
+    # The block shift floors each term by up to 1 of at least 512, which can
+    # add up to sqrt(3) LSB more.
+    rng = random.Random(13)
+    for _ in range(20000):
+        dx = rng.randrange(-1023, 1024)
+        dy = rng.randrange(-1023, 1024)
+        assert normal_error(dx, dy, rng.randrange(1, 1024)) < 1.5
+    for _ in range(20000):
+        dx = rng.randrange(-65535, 65536)
+        dy = rng.randrange(-65535, 65536)
+        assert normal_error(dx, dy, rng.randrange(1, 65536)) < 3
 
 
 def test_normal_is_unit_length():
-    rng = random.Random(13)
+    rng = random.Random(23)
     for _ in range(20000):
         dx = rng.randrange(-65535, 65536)
         dy = rng.randrange(-65535, 65536)
         norm_s = rng.randrange(1, 65536)
         nx, ny, nz = model.surface_normal(dx, dy, norm_s)
-        assert abs((nx * nx + ny * ny + nz * nz) / 2**30 - 1) < 2e-3
+        assert abs((nx * nx + ny * ny + nz * nz) / 2**18 - 1) < 1.2e-2
 
 
 def test_zero_q_gives_zero_weights():
@@ -211,22 +269,34 @@ def test_zero_q_gives_zero_weights():
 
 
 def test_normal_clamp():
-    k, _, r1 = model.rsqrt(model.normal_q(3000, 0, 0))
-    assert (-3000 * r1) >> (18 - k) < -32767
-    assert model.surface_normal(3000, 0, 0)[0] == -32767
+    dxs, dys, ss = model.normal_terms(3000, 0, 0)
+    k, _, r1 = model.rsqrt(model.normal_q(dxs, dys, ss))
+    assert (-dxs * r1) >> (13 - k) == -512
+    assert model.surface_normal(3000, 0, 0) == (-511, 0, 0)
+    ss = model.normal_terms(0, 0, gen_cases.NORM_S)[2]
+    k, _, r1 = model.rsqrt(model.normal_q(0, 0, ss))
+    assert (ss * r1) >> (13 - k) == 512
+
+
+def test_view_uses_top_bits():
+    assert model.view_terms((-8192, 8191, 14189)) == (-256, 255, 443)
+    assert model.view_terms((-1, 31, 32)) == (-1, 0, 1)
 
 
 def test_flat_weights_are_view_z():
+    normal = model.surface_normal(0, 0, gen_cases.NORM_S)
     for camera in REALISTIC:
-        weight = model.facing_weight(model.surface_normal(0, 0, gen_cases.NORM_S), camera.view)
-        assert weight == (32767 * camera.view[2]) >> 13
-        assert abs(weight - 4 * camera.view[2]) < 8
+        weight = model.facing_weight(normal, camera.view)
+        assert weight == (511 * (camera.view[2] >> 5)) >> 8
+        # Q1.14 to Q0.10 is a shift by 4, less the dropped view bits and NZ = 511
+        assert abs(weight - camera.view[2] / 16) < 5
 
 
 def test_facing_weight_clamps():
-    assert model.facing_weight((32767, 0, 0), (-8192, 0, 14189)) == 0
-    assert model.facing_weight((0, 0, 32767), (0, 0, 16384)) == 65534
-    assert model.facing_weight((0, 0, 32767), (0, 0, 32767)) == 65535
+    assert model.facing_weight((511, 0, 0), (-8192, 0, 14189)) == 0
+    assert model.facing_weight((0, 0, 511), (0, 0, 16384)) == 1022
+    assert model.facing_weight((0, 0, 511), (0, 0, 32767)) == 1023
+    assert model.facing_weight((-511, -511, 511), (-32768, -32768, 32767)) == 1023
 
 
 def test_row_out_of_sync_drops_its_weight():
@@ -252,10 +322,10 @@ def test_row_out_of_sync_drops_its_weight():
 def test_blend_of_equal_samples():
     rng = random.Random(17)
     for _ in range(2000):
-        weights = [rng.randrange(0, 65536) for _ in range(4)]
+        weights = [rng.randrange(0, 1024) for _ in range(4)]
         value = rng.getrandbits(16)
         intensity, weight = model.blend(weights, [value] * 4)
-        assert weight == sum(weights) >> 2
+        assert weight == sum(weights) << 4 < 2**16
         assert intensity == (value if sum(weights) else 0)
 
 
@@ -296,18 +366,27 @@ def test_register_image_round_trip():
 
 def test_register_sign_extension_and_errors():
     registers = model.RegisterFile()
-    registers.write(model.addr_coef(1, 1, 4), 0x000FFFFF)
-    registers.write(model.addr_coef(1, 1, 6), 0xFFFF8000)
-    registers.write(model.addr_coef(1, 1, 12), 0x0000C814)
+    registers.write(model.addr_coef(1, 0, 4), 0x000FFFFF)
+    registers.write(model.addr_coef(1, 0, 6), 0xFFFF8000)
+    registers.write(model.addr_coef(1, 0, 12), 0x0000C814)
     registers.write(model.addr_view(2, 1), 0xE000)
-    target = registers.shadow[1][1]
+    target = registers.shadow[1][0]
     assert target.m[1][0] == -1
     assert target.m[1][2] == -32768
     assert (target.lo, target.hi) == (0x14, 0xC8)
     assert registers.view[2][1] == -8192
-    for addr in (model.addr_coef(0, 0, 13), model.addr_coef(0, 2, 0), 0x000, 0x018):
+    for addr in (model.addr_coef(0, 0, 13), 0x000, 0x018):
         with pytest.raises(ValueError):
             registers.write(addr, 1)
+
+
+def test_missing_sets_give_errors():
+    registers = model.RegisterFile()
+    for camera in range(4):
+        for coef_set in range(model.COEF_SETS, 4):
+            for register in (0, 12):
+                with pytest.raises(ValueError):
+                    registers.write(model.addr_coef(camera, coef_set, register), 1)
 
 
 # Generated cases
@@ -331,6 +410,10 @@ def test_case_format_and_blend(name):
     assert all(len(image) == rows + 14 for image in images)
     config = read_hex(CASES_DIR / name / "config.hex")
     assert len(config) == meta[6] and config[-1] == (0x014 << 32 | 0xF)
+    coef = [word >> 32 for word in config if 0x100 <= word >> 32 < 0x500]
+    assert len(coef) == 4 * 13 * model.COEF_SETS
+    assert all((addr & 0xFF) >> 6 < model.COEF_SETS for addr in coef)
+    assert all(word < 2**33 and word >> 16 & 0xFFFF <= 1023 for s in samples for word in s)
     for index, fused in enumerate(expect):
         weights = [s[index] >> 16 & 0xFFFF if s[index] >> 32 & 1 else 0 for s in samples]
         values = [s[index] & 0xFFFF for s in samples]
@@ -350,13 +433,58 @@ def test_workload_valid_fraction():
         assert min(statistics[name]["valid"]) > 0.9
 
 
+def test_workload_weights_vary():
+    for name in ("workload_a", "workload_b"):
+        samples = load_case(name)[4]
+        for words in samples:
+            weights = [word >> 16 & 0xFFFF for word in words]
+            assert max(weights) - min(weights) > 400
+            assert len(set(weights)) > 300
+
+
+def test_flat_case_weights():
+    meta, registers, _, _, samples, expect = load_case("flat")
+    normal = model.surface_normal(0, 0, registers.norm_s)
+    for c, words in enumerate(samples):
+        weight = model.facing_weight(normal, registers.view[c])
+        assert weight == (511 * (registers.view[c][2] >> 5)) >> 8
+        assert {word >> 16 & 0xFFFF for word in words} == {weight}
+    full = sum(model.facing_weight(normal, view) for view in registers.view) << 4
+    assert max(word & 0xFFFF for word in expect) == full
+
+
+def test_steep_case_clamps_and_zero_q():
+    meta, registers, heights, _, _, _ = load_case("steep")
+    assert registers.norm_s == 0
+    zero_q = 0
+    clamped = 0
+    for y in range(meta[0]):
+        for x in range(model.WIDTH):
+            dx, dy = model.gradients(heights, x, y)
+            terms = model.normal_terms(dx, dy, 0)
+            q = model.normal_q(*terms)
+            if q == 0:
+                zero_q += 1
+                continue
+            k, _, r1 = model.rsqrt(q)
+            dxs, dys, ss = terms
+            raw = [(t * r1) >> (13 - k) for t in (-dxs, -dys, ss)]
+            clamped += any(abs(n) > 511 for n in raw)
+    assert zero_q > 0 and clamped > 0
+
+
 def test_edges_cover_every_limit():
     cases = {case.name: case for case in gen_cases.build_cases()}
     case = cases["edges"]
     _, cameras, result = gen_cases.run_case(case)
-    coverage = gen_cases.edge_coverage(result.samples)
+    coverage = gen_cases.edge_coverage(cameras, result.samples)
     assert all(count > 0 for count in coverage.values()), coverage
-    assert gen_cases.overlap_uses_lower_set(cameras, result.samples) > 0
+
+    meta, _, _, _, samples, _ = load_case("edges")
+    lo, hi = gen_cases.EDGE_SPAN_E
+    columns = [x for x in range(model.WIDTH) if not lo <= x <= hi]
+    assert columns[0] == 0 and columns[-1] == 255
+    assert all(samples[1][y * model.WIDTH + x] >> 32 == 0 for y in range(meta[0]) for x in columns)
 
 
 def test_commit_cases_differ_only_in_coefficients():
@@ -364,7 +492,11 @@ def test_commit_cases_differ_only_in_coefficients():
     folder_b = CASES_DIR / "commit_b"
     for name in ["height.hex"] + [f"cam_{c}.hex" for c in model.CAMERAS]:
         assert (folder_a / name).read_text() == (folder_b / name).read_text()
-    assert read_hex(folder_a / "config.hex") != read_hex(folder_b / "config.hex")
+    config_a = read_hex(folder_a / "config.hex")
+    config_b = read_hex(folder_b / "config.hex")
+    changed = {a >> 32 for a, b in zip(config_a, config_b) if a != b}
+    assert len(config_a) == len(config_b) and changed
+    assert all(0x100 <= addr < 0x500 for addr in changed)
     expect_a = read_hex(folder_a / "expect.hex")
     expect_b = read_hex(folder_b / "expect.hex")
     assert sum(a != b for a, b in zip(expect_a, expect_b)) > 0.9 * len(expect_a)
@@ -377,3 +509,13 @@ def test_wrong_lerp_is_caught():
         return a + int((b - a) * f / 64)
 
     assert sample_mismatches("workload_a", lerp_truncating) > 0
+
+
+def test_floating_normal_is_caught():
+    def normal_floating(dx, dy, norm_s):
+        length = sqrt(dx * dx + dy * dy + norm_s * norm_s)
+        if length == 0:
+            return None
+        return tuple(model.clamp(floor(512 * t / length), -511, 511) for t in (-dx, -dy, norm_s))
+
+    assert sample_mismatches("workload_a", normal_function=normal_floating) > 0
