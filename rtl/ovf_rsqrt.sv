@@ -31,15 +31,11 @@ module ovf_rsqrt (
   endfunction
 
   function automatic logic [11:0] square(input int index);
-    logic [23:0] product;
-    product = 24'(seed(index)) * 24'(seed(index));
-    square = product[23:12];
+    square = 12'((24'(seed(index)) * 24'(seed(index))) >> 12);
   endfunction
 
   function automatic logic [10:0] offset(input int index);
-    logic [23:0] product;
-    product = 24'(index) * 24'(square(index)) - 24'd129024;
-    offset = (index < 32) ? 11'd0 : product[10:0];
+    offset = (index < 32) ? 11'd0 : 11'(24'(index) * 24'(square(index)) - 24'd129024);
   endfunction
 
   function automatic logic [127:0][11:0] seed_table();
@@ -67,7 +63,6 @@ module ovf_rsqrt (
   // Normalization
   // k is the largest value from 0 to 10 with q * 4^k < 2^22, set by the highest nonzero bit pair.
   logic [3:0]  exponent;
-  logic [21:0] normalized;
 
   always_comb begin
     exponent = 4'd10;
@@ -78,8 +73,6 @@ module ovf_rsqrt (
     end
   end
 
-  assign normalized = q << (2 * exponent);
-
   logic [13:0] m_1;
   logic [3:0]  k_1;
 
@@ -88,7 +81,7 @@ module ovf_rsqrt (
       m_1 <= '0;
       k_1 <= '0;
     end else begin
-      m_1 <= normalized[21:8];
+      m_1 <= 14'((q << (2 * exponent)) >> 8);
       k_1 <= exponent;
     end
   end
@@ -118,12 +111,9 @@ module ovf_rsqrt (
 
   // u = p - 4032, with p = (m * s) >> 12
   // m * s = 128 * index * s + low * s, and the first term comes from the offset table.
-  logic [18:0] scaled_square;
   logic [6:0]  correction_3;
   logic [11:0] r0_3;
   logic [3:0]  k_3;
-
-  assign scaled_square = {1'b0, offset_2, 7'd0} + 19'(low_2) * 19'(square_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,23 +121,19 @@ module ovf_rsqrt (
       r0_3 <= '0;
       k_3 <= '0;
     end else begin
-      correction_3 <= scaled_square[18:12];
+      correction_3 <= 7'(({1'b0, offset_2, 7'd0} + 19'(low_2) * 19'(square_2)) >> 12);
       r0_3 <= r0_2;
       k_3 <= k_2;
     end
   end
 
   // r1 = (r0 * (3 * 2^12 - p)) >> 13 = (r0 * (8256 - u)) >> 13
-  logic [25:0] refined;
-
-  assign refined = {1'b0, r0_3, 13'd0} + {8'd0, r0_3, 6'd0} - 26'(r0_3) * 26'(correction_3);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r1 <= '0;
       k <= '0;
     end else begin
-      r1 <= refined[24:13];
+      r1 <= 12'(({1'b0, r0_3, 13'd0} + {8'd0, r0_3, 6'd0} - 26'(r0_3) * 26'(correction_3)) >> 13);
       k <= k_3;
     end
   end

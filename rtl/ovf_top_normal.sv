@@ -69,9 +69,7 @@ module ovf_top_normal (
   // Block shift
   // The bit length of max(|dx|, |dy|, S) is that of the three OR-ed together.
   function automatic logic [15:0] magnitude(input logic signed [16:0] value);
-    logic signed [16:0] negated;
-    negated = -value;
-    magnitude = value[16] ? negated[15:0] : value[15:0];
+    magnitude = 16'(value[16] ? -value : value);
   endfunction
 
   logic [15:0] largest;
@@ -108,14 +106,6 @@ module ovf_top_normal (
   end
 
   // Scaled differences, each in [-1024, 1023]
-  logic signed [16:0] dx_shifted;
-  logic signed [16:0] dy_shifted;
-  logic [15:0]        scale_shifted;
-
-  assign dx_shifted = dx_3 >>> shift_3;
-  assign dy_shifted = dy_3 >>> shift_3;
-  assign scale_shifted = scale_3 >> shift_3;
-
   logic signed [10:0] dx_scaled;
   logic signed [10:0] dy_scaled;
   logic [9:0]         scale_scaled;
@@ -126,9 +116,9 @@ module ovf_top_normal (
       dy_scaled <= '0;
       scale_scaled <= '0;
     end else begin
-      dx_scaled <= dx_shifted[10:0];
-      dy_scaled <= dy_shifted[10:0];
-      scale_scaled <= scale_shifted[9:0];
+      dx_scaled <= 11'(dx_3 >>> shift_3);
+      dy_scaled <= 11'(dy_3 >>> shift_3);
+      scale_scaled <= 10'(scale_3 >> shift_3);
     end
   end
 
@@ -177,12 +167,12 @@ module ovf_top_normal (
 
   // Products with r1
   // -d * r1 is formed as ~d * r1 + r1, so that the negation joins the product's tree.
-  logic signed [10:0] dx_late;
-  logic signed [10:0] dy_late;
+  logic signed [10:0] dx_inverted;
+  logic signed [10:0] dy_inverted;
   logic signed [12:0] r1_signed;
 
-  assign dx_late = dx_pipe[SLOPE_DELAY-1];
-  assign dy_late = dy_pipe[SLOPE_DELAY-1];
+  assign dx_inverted = ~dx_pipe[SLOPE_DELAY-1];
+  assign dy_inverted = ~dy_pipe[SLOPE_DELAY-1];
   assign r1_signed = $signed({1'b0, r1});
 
   logic signed [22:0] product_x;
@@ -197,33 +187,30 @@ module ovf_top_normal (
       product_z <= '0;
       shift_back <= '0;
     end else begin
-      product_x <= 23'((~dx_late) * r1_signed) + 23'(r1_signed);
-      product_y <= 23'((~dy_late) * r1_signed) + 23'(r1_signed);
+      product_x <= 23'(dx_inverted * r1_signed) + 23'(r1_signed);
+      product_y <= 23'(dy_inverted * r1_signed) + 23'(r1_signed);
       product_z <= 22'(scale_pipe[SLOPE_DELAY-1]) * 22'(r1);
       shift_back <= 4'd13 - k;
     end
   end
 
   // Scale back and clamp to [-511, 511]
-  // z is never negative, since S and r1 are not.
-  logic signed [22:0] shifted_x;
-  logic signed [22:0] shifted_y;
-  logic [21:0]        shifted_z;
+  // For every q the scaled values lie in [-513, 512], so eleven bits of them are kept. z is
+  // never negative, since S and r1 are not.
+  logic signed [10:0] scaled_x;
+  logic signed [10:0] scaled_y;
+  logic [9:0]         scaled_z;
 
-  assign shifted_x = product_x >>> shift_back;
-  assign shifted_y = product_y >>> shift_back;
-  assign shifted_z = product_z >> shift_back;
+  assign scaled_x = 11'(product_x >>> shift_back);
+  assign scaled_y = 11'(product_y >>> shift_back);
+  assign scaled_z = 10'(product_z >> shift_back);
 
-  function automatic logic [9:0] clamp_signed(input logic signed [22:0] value);
+  function automatic logic [9:0] clamp_signed(input logic signed [10:0] value);
     logic high;
     logic low;
-    high = (value > 23'sd511);
-    low = (value < -23'sd511);
+    high = (value > 11'sd511);
+    low = (value < -11'sd511);
     clamp_signed = high ? 10'sd511 : (low ? -10'sd511 : value[9:0]);
-  endfunction
-
-  function automatic logic [8:0] clamp_unsigned(input logic [21:0] value);
-    clamp_unsigned = (value > 22'd511) ? 9'd511 : value[8:0];
   endfunction
 
   logic signed [9:0] clamped_x;
@@ -236,9 +223,9 @@ module ovf_top_normal (
       clamped_y <= '0;
       clamped_z <= '0;
     end else begin
-      clamped_x <= clamp_signed(shifted_x);
-      clamped_y <= clamp_signed(shifted_y);
-      clamped_z <= clamp_unsigned(shifted_z);
+      clamped_x <= clamp_signed(scaled_x);
+      clamped_y <= clamp_signed(scaled_y);
+      clamped_z <= scaled_z[9] ? 9'd511 : scaled_z[8:0];
     end
   end
 

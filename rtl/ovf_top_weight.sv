@@ -36,27 +36,28 @@ module ovf_top_weight (
 
   assign normal_z_signed = $signed({1'b0, normal_z});
 
-  logic [3:0][21:0] dot;
+  // dot >> 8 lies in [-6132, 6130], so fourteen bits hold it.
+  logic [3:0][13:0] dot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dot <= '0;
     end else begin
       for (int camera = 0; camera < 4; camera++) begin
-        dot[camera] <= 22'(normal_x * $signed(view_x_camera[camera][15:5]))
-                     + 22'(normal_y * $signed(view_y_camera[camera][15:5]))
-                     + 22'(normal_z_signed * $signed(view_z_camera[camera][15:5]));
+        dot[camera] <= 14'((22'(normal_x * $signed(view_x_camera[camera][15:5]))
+                          + 22'(normal_y * $signed(view_y_camera[camera][15:5]))
+                          + 22'(normal_z_signed * $signed(view_z_camera[camera][15:5]))) >>> 8);
       end
     end
   end
 
   // w = clamp(dot >> 8, 0, 1023)
-  function automatic logic [9:0] clamp_weight(input logic [21:0] value);
+  function automatic logic [9:0] clamp_weight(input logic [13:0] value);
     logic negative;
     logic high;
-    negative = value[21];
-    high = (value[20:18] != 3'd0);
-    clamp_weight = negative ? 10'd0 : (high ? 10'd1023 : value[17:8]);
+    negative = value[13];
+    high = (value[12:10] != 3'd0);
+    clamp_weight = negative ? 10'd0 : (high ? 10'd1023 : value[9:0]);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
