@@ -1,0 +1,50 @@
+# Camera partition
+
+export DESIGN_NAME = ovf_cam
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK         = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/ovf_cam/ovf_cam.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/ovf_cam/flow.sdc
+
+# Libraries
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK).gds
+export CORNERS              = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+-include $(BUILD_DIR)/ovf_cam/floorplan/floorplan.mk
+export FOOTPRINT_TCL       = $(BUILD_DIR)/ovf_cam/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/ovf_cam/floorplan/macros.tcl
+export MACRO_PLACE_HALO    = 4 4
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_keepouts.tcl
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal4
+
+# Scan
+export SCAN_CLOCKS          = core_clk cam_clk
+export SCAN_CHAINS          = 0:core_clk 1:core_clk 2:core_clk 3:core_clk 4:core_clk 5:cam_clk
+export SCAN_END_EXCLUDE     = *stage1* *u_sync*
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Placement
+# Timing-driven placement stays off, because the flow would then strip every
+# buffer before placing, those of the netlist and of the scan outputs too.
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 0

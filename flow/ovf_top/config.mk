@@ -1,0 +1,52 @@
+# Top level, with the four camera partitions as hardened blocks
+
+export DESIGN_NAME = ovf_top
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LINE_BUFFER  = RM_IHPSG13_2P_256x16_c2_bm_bist
+PARTITION    = $(BUILD_DIR)/ovf_cam/abstract
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/ovf_top/ovf_top.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/ovf_top/flow.sdc
+
+# Libraries: line buffers and the placed partition's views
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(LINE_BUFFER).lef $(PARTITION)/ovf_cam.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib $(PARTITION)/ovf_cam_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LINE_BUFFER)_fast_1p32V_m55C.lib $(PARTITION)/ovf_cam_fast.lib
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(LINE_BUFFER).gds
+export CORNERS              = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+-include $(BUILD_DIR)/ovf_top/floorplan/floorplan.mk
+export FOOTPRINT_TCL       = $(BUILD_DIR)/ovf_top/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/ovf_top/floorplan/macros.tcl
+export MACRO_PLACE_HALO    = 4 4
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# Scan
+# Chains 0 to 23 pass through the partitions' chains, six each in the order
+# n, e, s, w. The TAP's flops control test and stay plain.
+PARTITION_CHAINS = $(foreach side,n e s w,$(foreach chain,0 1 2 3 4 5,u_cam_$(side)/$(chain)))
+export SCAN_CLOCKS = core_clk apb_pclk
+export SCAN_CHAINS = $(join $(addsuffix :,$(shell seq 0 23)),$(PARTITION_CHAINS)) \
+                     24:core_clk 25:core_clk 26:core_clk 27:core_clk 28:apb_pclk
+export SCAN_END_EXCLUDE   = *stage1* *u_sync*
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Placement
+# Timing-driven placement stays off, as in the partition.
+export PLACE_DENSITY     = 0.50
+export GPL_TIMING_DRIVEN = 0

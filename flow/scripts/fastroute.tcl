@@ -1,0 +1,11 @@
+# Global routing layers and capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 is kept free for pin access, which halves detailed routing time.
+set_global_routing_layer_adjustment Metal2 0.65
+if {$::env(MAX_ROUTING_LAYER) eq "Metal4"} {
+  set_global_routing_layer_adjustment Metal3-Metal4 0.15
+} else {
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+}
