@@ -28,20 +28,20 @@ load_ff = 10
 # camera link: 0.2 ns of the top's 4.5 ns is kept for the top's port buffer and wire
 [[timing.port]]
 name = ["cam_*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 4.7]
 output_ns = [0.0, 4.7]
 
 # core-side ports are register to register across the boundary: 5.0 ns outside
 [[timing.port]]
 name = ["pix_*", "win_*", "smp_*", "cfg_*", "bist_*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
+modes = ["func", "mbist", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 

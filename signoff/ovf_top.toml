@@ -33,15 +33,39 @@ period_ns = 40.0
 
 [[timing.port]]
 name = ["tap_tms", "tap_tdi", "tap_tdo"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
+modes = ["func", "mbist", "shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# shift mode keeps the functional port budgets of the specification
+[[timing.port]]
+name = ["hgt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["fus_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["cam_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -51,9 +75,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "ovf_cam"
-lef = "build/ovf_cam/views/ovf_cam.lef"
+lef = "build/ovf_cam/abstract/ovf_cam.lef"
 gds = "build/ovf_cam/final/ovf_cam.gds"
-lib = { slow = "build/ovf_cam/views/ovf_cam_slow.lib", typical = "build/ovf_cam/views/ovf_cam_typ.lib", fast = "build/ovf_cam/views/ovf_cam_fast.lib" }
+lib = { slow = "build/ovf_cam/abstract/ovf_cam_slow.lib", typical = "build/ovf_cam/abstract/ovf_cam_typ.lib", fast = "build/ovf_cam/abstract/ovf_cam_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

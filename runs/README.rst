@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, before the clock
+tree unless the stage says otherwise. Each record gives the paths or report
+lines, the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 9 9 9 9 7 13
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, cells)
+   * - `01 first synthesis <01_first_synthesis.rst>`_
+     - ovf_top
+     - synthesis
+     - met (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 589,887 (38,180 datapath cells)
+   * - `01 first synthesis <01_first_synthesis.rst>`_
+     - ovf_cam
+     - synthesis
+     - met (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 395,000 (25,683 datapath cells, 2 sets)
+   * - `02 first placement <02_first_placement.rst>`_
+     - ovf_cam
+     - detailed placement
+     - -1.021
+     - -24.0
+     - -0.633 (ideal clocks)
+     - 
+     - 
+     - 506,490 (30,513 cells)
+   * - `02 first placement <02_first_placement.rst>`_
+     - ovf_top
+     - detailed placement
+     - -0.824
+     - -1.17
+     - -0.441 (ideal clocks)
+     - 
+     - 
+     - 394,385 (24,096 cells)
