@@ -34,6 +34,11 @@ list_files = $(wildcard $(foreach f,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' 
 # OpenROAD draws the pictures, since the router draws none
 draw = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# $(call check_floorplan,LEVEL,DEF,CONFIG,LEFS): the placed design and the
+# flow's settings against the floorplan and scan targets
+check_floorplan = python3 scripts/check_floorplan.py $(1) --def $(2) --config $(3) \
+  --build-dir $(BUILD) $(addprefix --lef ,$(4))
+
 # Layout flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) BUILD_DIR=$(abspath $(BUILD))
@@ -53,15 +58,17 @@ CAM_RTL      = $(call list_files,$(CAM_LIST))
 CAM_SDC      = constraints/ovf_cam/flow.sdc
 CAM_SDC_ALL  = $(wildcard constraints/ovf_cam/*.sdc)
 CAM_CONFIG   = flow/ovf_cam/config.mk
+CAM_DEF      = $(CAM)/placed/3_place.def
 CAM_SLOW     = $(CELL_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
 CAM_FAST     = $(CELL_FAST) $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+CAM_TYP      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
 CAM_LEFS     = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef
 CAM_HOOKS    = $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_replace.tcl macro_keepouts.tcl pdn_partition.tcl)
 ORFS_CAM     = $(ORFS) DESIGN_CONFIG=$(abspath $(CAM_CONFIG)) WORK_HOME=$(abspath $(CAM)) \
   SYNTH_NETLIST_FILES=$(abspath $(CAM_SYNTH)/ovf_cam.v)
 
 .PHONY: synth-cam floorplan-cam gplace-cam place-cam check-cam equivalence-cam
-.PHONY: abstract-cam timing-cam image-cam
+.PHONY: abstract-cam timing-cam image-cam def-cam check-floorplan-cam
 synth-cam:       $(CAM_SYNTH)/synth.stamp
 floorplan-cam:   $(CAM)/stamps/floorplan.stamp
 gplace-cam:      $(CAM)/stamps/gplace.stamp
@@ -71,6 +78,8 @@ equivalence-cam: $(CAM)/stamps/equivalence.stamp
 abstract-cam:    $(CAM)/stamps/abstract.stamp
 timing-cam:      $(CAM)/stamps/timing.stamp
 image-cam:       $(CAM)/stamps/image.stamp
+def-cam:         $(CAM)/stamps/def.stamp
+check-floorplan-cam: $(CAM)/stamps/floorplan_check.stamp
 
 # Synthesis
 $(CAM_SYNTH)/synth.stamp: FORCE
@@ -96,7 +105,7 @@ $(CAM)/stamps/gplace.stamp: $(CAM)/stamps/floorplan.stamp FORCE
 
 # Repair and detailed placement
 $(CAM)/stamps/place.stamp: $(CAM)/stamps/gplace.stamp FORCE
-	$(call stage,$@,$< $(CAM_CONFIG), \
+	$(call stage,$@,$< $(CAM_CONFIG) flow/scripts/repair_placed.tcl, \
 	  $(ORFS_CAM) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Constraints, macros and supplies of the globally placed partition
@@ -124,6 +133,8 @@ $(CAM)/stamps/abstract.stamp: $(CAM)/stamps/place.stamp FORCE
 	    ABSTRACT_SDC=$(CAM_RESULTS)/3_place.sdc ABSTRACT_DIR=$(CAM)/abstract; \
 	  ABSTRACT_LIBS="$(CAM_SLOW)" ABSTRACT_CORNER=slow ABSTRACT_LEF=1 \
 	    $(call layout,flow/scripts/abstract.tcl,$(CAM)/abstract/abstract_slow.log); \
+	  ABSTRACT_LIBS="$(CAM_TYP)" ABSTRACT_CORNER=typ ABSTRACT_LEF=0 \
+	    $(call layout,flow/scripts/abstract.tcl,$(CAM)/abstract/abstract_typ.log); \
 	  ABSTRACT_LIBS="$(CAM_FAST)" ABSTRACT_CORNER=fast ABSTRACT_LEF=0 \
 	    $(call layout,flow/scripts/abstract.tcl,$(CAM)/abstract/abstract_fast.log))
 
@@ -136,15 +147,25 @@ $(CAM)/stamps/timing.stamp: $(CAM)/stamps/place.stamp FORCE
 	  $(call layout,flow/scripts/report_timing.tcl,$(CAM)/timing/report_timing.log); \
 	  cat $(CAM)/timing/figures.txt)
 
+# DEF of the placed partition, for the picture and the checks
+$(CAM)/stamps/def.stamp: $(CAM)/stamps/place.stamp FORCE
+	$(call stage,$@,$< flow/scripts/write_def.tcl, \
+	  mkdir -p $(dir $(CAM_DEF)); \
+	  export DEF_ODB=$(CAM_RESULTS)/3_place.odb DEF_FILE=$(CAM_DEF); \
+	  $(call layout,flow/scripts/write_def.tcl,$(dir $(CAM_DEF))write_def.log))
+
 # Picture of the placed partition
-$(CAM)/stamps/image.stamp: $(CAM)/stamps/place.stamp FORCE
-	$(call stage,$@,$< flow/scripts/write_def.tcl flow/scripts/save_image.tcl, \
+$(CAM)/stamps/image.stamp: $(CAM)/stamps/def.stamp FORCE
+	$(call stage,$@,$< flow/scripts/save_image.tcl, \
 	  mkdir -p $(CAM)/image; \
-	  export DEF_ODB=$(CAM_RESULTS)/3_place.odb DEF_FILE=$(CAM)/image/3_place.def; \
-	  $(call layout,flow/scripts/write_def.tcl,$(CAM)/image/write_def.log); \
-	  export IMAGE_LEFS="$(CAM_LEFS)" IMAGE_DEF=$(CAM)/image/3_place.def IMAGE_FILE=doc/ovf_cam_placed.png \
+	  export IMAGE_LEFS="$(CAM_LEFS)" IMAGE_DEF=$(CAM_DEF) IMAGE_FILE=doc/ovf_cam_placed.png \
 	    IMAGE_RESOLUTION=1.5; \
 	  $(call draw,flow/scripts/save_image.tcl,$(CAM)/image/save_image.log))
+
+# Floorplan and scan targets of the placed partition
+$(CAM)/stamps/floorplan_check.stamp: $(CAM)/stamps/def.stamp FORCE
+	$(call stage,$@,$< scripts/check_floorplan.py scripts/floorplan.py $(CAM_CONFIG), \
+	  $(call check_floorplan,partition,$(CAM_DEF),$(CAM_CONFIG),$(CAM_LEFS)))
 
 # ==============================================================================
 # Top level
@@ -158,19 +179,22 @@ TOP_RTL      = $(call list_files,$(TOP_LIST))
 TOP_SDC      = constraints/ovf_top/flow.sdc
 TOP_SDC_ALL  = $(wildcard constraints/ovf_top/*.sdc)
 TOP_CONFIG   = flow/ovf_top/config.mk
+TOP_DEF      = $(TOP)/placed/3_place.def
 TOP_SLOW     = $(CELL_SLOW) $(SRAM_DIR)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib $(CAM)/abstract/ovf_cam_slow.lib
 TOP_LEFS     = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(LINE_BUFFER).lef $(CAM)/abstract/ovf_cam.lef
 TOP_HOOKS    = $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_replace.tcl pdn_top.tcl)
 ORFS_TOP     = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/ovf_top.v)
 
-.PHONY: synth-top floorplan-top gplace-top place-top timing-top image-top
+.PHONY: synth-top floorplan-top gplace-top place-top timing-top image-top def-top check-floorplan-top
 synth-top:     $(TOP_SYNTH)/synth.stamp
 floorplan-top: $(TOP)/stamps/floorplan.stamp
 gplace-top:    $(TOP)/stamps/gplace.stamp
 place-top:     $(TOP)/stamps/place.stamp
 timing-top:    $(TOP)/stamps/timing.stamp
 image-top:     $(TOP)/stamps/image.stamp
+def-top:       $(TOP)/stamps/def.stamp
+check-floorplan-top: $(TOP)/stamps/floorplan_check.stamp
 
 # Synthesis, with the placed partition as a macro
 $(TOP_SYNTH)/synth.stamp: $(CAM)/stamps/abstract.stamp FORCE
@@ -191,7 +215,7 @@ $(TOP)/stamps/gplace.stamp: $(TOP)/stamps/floorplan.stamp FORCE
 	  $(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(TOP)/stamps/place.stamp: $(TOP)/stamps/gplace.stamp FORCE
-	$(call stage,$@,$< $(TOP_CONFIG), \
+	$(call stage,$@,$< $(TOP_CONFIG) flow/scripts/repair_placed.tcl, \
 	  $(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(TOP)/stamps/timing.stamp: $(TOP)/stamps/place.stamp FORCE
@@ -202,14 +226,77 @@ $(TOP)/stamps/timing.stamp: $(TOP)/stamps/place.stamp FORCE
 	  $(call layout,flow/scripts/report_timing.tcl,$(TOP)/timing/report_timing.log); \
 	  cat $(TOP)/timing/figures.txt)
 
-$(TOP)/stamps/image.stamp: $(TOP)/stamps/place.stamp FORCE
-	$(call stage,$@,$< flow/scripts/write_def.tcl flow/scripts/save_image.tcl, \
+$(TOP)/stamps/def.stamp: $(TOP)/stamps/place.stamp FORCE
+	$(call stage,$@,$< flow/scripts/write_def.tcl, \
+	  mkdir -p $(dir $(TOP_DEF)); \
+	  export DEF_ODB=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_DEF); \
+	  $(call layout,flow/scripts/write_def.tcl,$(dir $(TOP_DEF))write_def.log))
+
+$(TOP)/stamps/image.stamp: $(TOP)/stamps/def.stamp FORCE
+	$(call stage,$@,$< flow/scripts/save_image.tcl, \
 	  mkdir -p $(TOP)/image; \
-	  export DEF_ODB=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP)/image/3_place.def; \
-	  $(call layout,flow/scripts/write_def.tcl,$(TOP)/image/write_def.log); \
-	  export IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP)/image/3_place.def IMAGE_FILE=doc/ovf_top_placed.png \
+	  export IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_DEF) IMAGE_FILE=doc/ovf_top_placed.png \
 	    IMAGE_RESOLUTION=2.5; \
 	  $(call draw,flow/scripts/save_image.tcl,$(TOP)/image/save_image.log))
+
+$(TOP)/stamps/floorplan_check.stamp: $(TOP)/stamps/def.stamp FORCE
+	$(call stage,$@,$< scripts/check_floorplan.py scripts/floorplan.py $(TOP_CONFIG), \
+	  $(call check_floorplan,top,$(TOP_DEF),$(TOP_CONFIG),$(TOP_LEFS)))
+
+# ==============================================================================
+# Model, testbench and sign-off
+# ==============================================================================
+
+MODEL_DIR = $(BUILD)/model
+
+# $(call explore,NAME,SOURCE): the model compiled and explored, its report in
+# NAME.log
+explore = rumur --threads $(THREADS) $(2) --output $(MODEL_DIR)/$(1).c; \
+  $(CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread; \
+  $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || true; \
+  grep -h -A3 "^Status" $(MODEL_DIR)/$(1).log
+
+# The window protocol, then a copy with counts modulo 8, twice the window,
+# which must fail as the first fault of the protocol did.
+.PHONY: model
+model:
+	@set -e; mkdir -p $(MODEL_DIR); \
+	$(call explore,window,model/murphi/window.m); \
+	grep -q "No error found" $(MODEL_DIR)/window.log || { echo "model: window fails"; exit 1; }; \
+	sed 's/^\( *CNT: *\)16;/\18;/' model/murphi/window.m > $(MODEL_DIR)/window_cnt8.m; \
+	grep -q "CNT: 8;" $(MODEL_DIR)/window_cnt8.m; \
+	$(call explore,window_cnt8,$(MODEL_DIR)/window_cnt8.m); \
+	if grep -q "No error found" $(MODEL_DIR)/window_cnt8.log || ! grep -q "error" $(MODEL_DIR)/window_cnt8.log; then \
+	  echo "model: counts modulo 8 pass, so the model can't see the fault"; exit 1; fi; \
+	echo "model: window passes, and fails with counts modulo 8"
+
+.PHONY: bench
+bench:
+	BUILD=$(BUILD)/tb tb/run.sh
+
+# $(call signoff_run,CONFIG,OPTIONS,OUT,VERDICTS): a sign-off run that fails
+# unless its verdict is one of VERDICTS (default any but FAIL and ERROR) and
+# no item failed, whatever the exit code says
+signoff_run = rm -f $(BUILD)/signoff/$(3)/report.json; status=0; \
+  signoff run $(1) $(2) --out $(BUILD)/signoff/$(3) || status=$$?; \
+  python3 scripts/verdict.py $(BUILD)/signoff/$(3)/report.json $(addprefix --verdict ,$(4)) && [ $$status = 0 ]
+
+comma := ,
+CI_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+.PHONY: signoff-ci-cam signoff-ci-top early-cam early-top
+signoff-ci-cam:
+	@$(call signoff_run,signoff/ovf_cam.toml,--only $(CI_CHECKS),ci_cam)
+
+signoff-ci-top:
+	@$(call signoff_run,signoff/ovf_top.toml,--only $(CI_CHECKS),ci_top)
+
+# Constraints of each level on its placed DEF
+early-cam: $(CAM)/stamps/def.stamp
+	@$(call signoff_run,signoff/ovf_cam.toml,--early $(CAM_DEF),early_cam,PARTIAL)
+
+early-top: $(TOP)/stamps/def.stamp
+	@$(call signoff_run,signoff/ovf_top.toml,--early $(TOP_DEF),early_top,PARTIAL)
 
 # ==============================================================================
 # Continuous integration and cleaning
@@ -219,6 +306,47 @@ $(TOP)/stamps/image.stamp: $(TOP)/stamps/place.stamp FORCE
 # the placed netlist, scan chains included, equals the RTL
 ci-flow: check-cam equivalence-cam
 
+.PHONY: check-floorplan test-floorplan test-model ci
+check-floorplan: check-floorplan-cam check-floorplan-top
+
+test-model:
+	python3 -m pytest -q model
+
+# The floorplan check on faulty copies of the partition's DEF and settings:
+# each case is a sed script whose first line names its input (def or config)
+# and whose second gives the failure that the check must report.
+FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.sed)
+FLOORPLAN_TESTS = $(BUILD)/tests/floorplan
+
+test-floorplan: $(CAM)/stamps/def.stamp
+	@set -e; mkdir -p $(FLOORPLAN_TESTS)/ovf_cam; \
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  input=$$(sed -n '1s/^# input: //p' $$case); \
+	  expect=$$(sed -n '2s/^# expect: //p' $$case); \
+	  def=$(CAM_DEF); config=$(CAM_CONFIG); \
+	  if [ "$$input" = def ]; then def=$(FLOORPLAN_TESTS)/$$name.def; sed -f $$case $(CAM_DEF) > $$def; \
+	  else config=$(FLOORPLAN_TESTS)/ovf_cam/$$name.mk; sed -f $$case $(CAM_CONFIG) > $$config; fi; \
+	  if $(call check_floorplan,partition,$$def,$$config,$(CAM_LEFS)) > $(FLOORPLAN_TESTS)/$$name.log; then \
+	    echo "test-floorplan: $$name passes the check"; exit 1; fi; \
+	  grep -F "$$expect" $(FLOORPLAN_TESTS)/$$name.log \
+	    || { echo "test-floorplan: $$name fails without '$$expect'"; cat $(FLOORPLAN_TESTS)/$$name.log; exit 1; }; \
+	done; \
+	$(call check_floorplan,partition,$(CAM_DEF),$(CAM_CONFIG),$(CAM_LEFS)) | tail -1
+
+# Every step runs in order and fails the target; make -k runs the rest too.
+CI_STEPS = test-model signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
+KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  [ -z "$$failed" ] || $(KEEP_GOING) || break; \
+	done; \
+	[ -z "$$failed" ] || { echo "ci: failed:$$failed"; exit 1; }
 
 clean-flow:
 	rm -rf $(CAM) $(TOP) $(CAM_SYNTH) $(TOP_SYNTH)
