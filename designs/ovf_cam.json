@@ -80,7 +80,8 @@
       "+test=workload",
       "+test=resets",
       "+test=sweep",
-      "+test=random +seed=3",
+      "+test=random +seed=3 +verilator+rand+reset+2",
+      "+test=random +seed=11 +verilator+rand+reset+2",
       "+test=commit",
       "+test=disable",
       "+test=late",

@@ -313,7 +313,7 @@ port                   dir  width  meaning
 ``cfg_read``           in   1      read coefficient ``cfg_addr``
 ``cfg_addr``           in   6      {set j[1:0], register r[3:0]}
 ``cfg_wdata``          in   32     write data
-``cfg_rdata``          out  32     read data, the cycle after ``cfg_read``
+``cfg_rdata``          out  32     read data, two cycles after ``cfg_read``, for one cycle
 ``cfg_commit``         in   1      one-cycle request to commit
 ``cfg_pending``        out  1      commit pending
 ``bist_en``            in   1      BIST enables of the four banks

@@ -328,9 +328,12 @@ a marker from the camera side whenever ``next`` is empty. Because the camera
 side sends no marker while one is unacknowledged, a camera that is in sync,
 out of sync or disabled is paced alike and never gets more than one strip
 ahead of the height stream. While no strip start is pending, a marker in
-``next`` whose number is not the current strip's number plus one is dropped at
-once, so a camera that arrives late for a strip streams through it (its rows
-are released as they complete) and is primed for the next one.
+``next`` for the current strip or the one before it (d = 0 or 3 from the
+current strip's number) is dropped at once, so a camera that arrives late for
+a strip streams through it (its rows are released as they complete) and is
+primed for the next one. A marker two strips on is kept, as in the reset
+example below, where the camera restarts at the strip after next. Before the
+first strip after a core reset no marker counts as late.
 
 The 2-bit strip numbers are enough because of that pacing. A camera source
 must not deliver a strip that the height stream has passed by two strips or

@@ -173,12 +173,12 @@ module ovf_cam #(
   // camera crossing
   logic        cam_live;
   logic        core_live;
-  logic [4:0]  completed_gray;
-  logic [4:0]  released_gray;
+  logic [5:0]  completed_gray;
+  logic [5:0]  released_gray;
   logic        marker_req;
   logic        marker_ack;
   logic [1:0]  marker_strip;
-  logic [4:0]  marker_base;
+  logic [5:0]  marker_base;
 
   // port A of the banks
   logic [3:0]  bank_men;
@@ -222,6 +222,8 @@ module ovf_cam #(
   logic       rd_strip_end;
   logic       rd_sync;
   logic       pipe_sync_busy;
+  logic       pipe_busy;
+  logic       commit_idle;
 
   ovf_cam_window u_window (
     .clk            (core_clk),
@@ -245,12 +247,14 @@ module ovf_cam #(
     .p0_pend        (p0_pend),
     .p0_strip       (p0_strip),
     .row_ok         (win_row_ok),
-    .head           (win_head),
+    .row_head       (win_head),
     .rd_valid       (rd_valid),
     .rd_row_end     (rd_row_end),
     .rd_strip_end   (rd_strip_end),
     .rd_sync        (rd_sync),
     .pipe_sync_busy (pipe_sync_busy),
+    .pipe_busy      (pipe_busy),
+    .commit_idle    (commit_idle),
     .win_ready      (win_ready),
     .win_ahead      (win_ahead),
     .win_sync       (win_sync),
@@ -281,6 +285,7 @@ module ovf_cam #(
     .p0_last        (p0_last),
     .win_row_ok     (win_row_ok),
     .win_head       (win_head),
+    .commit_idle    (commit_idle),
     .cfg_write      (cfg_write_q),
     .cfg_read       (cfg_read_q),
     .cfg_addr       (cfg_addr_q),
@@ -302,6 +307,7 @@ module ovf_cam #(
     .rd_strip_end   (rd_strip_end),
     .rd_sync        (rd_sync),
     .pipe_sync_busy (pipe_sync_busy),
+    .pipe_busy      (pipe_busy),
     .smp_valid      (smp_valid),
     .smp_value      (smp_value),
     .smp_ok         (smp_ok)

@@ -1,8 +1,9 @@
 // Coefficient sets of one camera. The configuration bus writes and reads the shadow sets,
-// and a commit request waits until a strip's first pixel is at p0, where that edge copies
-// every shadow set into its active set. The span select at p0 compares x with the spans
-// the active sets will hold after that edge, and the set is read out at p1, so the whole
-// strip is computed with the new sets and every pixel before it with the old ones.
+// and a commit request waits until a strip's first pixel is at p0, or until no strip is in
+// progress, where that edge copies every shadow set into its active set. The span select
+// at p0 compares x with the spans the active sets will hold after that edge, and the set
+// is read out at p1, so the whole strip is computed with the new sets and every pixel
+// before it with the old ones.
 module ovf_cam_coef #(
   parameter int COEF_SETS = 1
 ) (
@@ -23,6 +24,7 @@ module ovf_cam_coef #(
   // pixel at p0
   input  logic               p0_valid,
   input  logic               p0_first,
+  input  logic               commit_idle,
   input  logic [7:0]         p0_x,
 
   // selected set at p1, rows U, V, W
@@ -150,7 +152,7 @@ module ovf_cam_coef #(
   // commit
   logic copy;
 
-  assign copy = cfg_pending & p0_valid & p0_first;
+  assign copy = cfg_pending & ((p0_valid & p0_first) | commit_idle);
 
   // a request in the cycle of a copy is kept for the next strip
   always_ff @(posedge clk or negedge rst_n) begin

@@ -25,6 +25,7 @@ module ovf_cam_datapath #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]  win_head,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        commit_idle,
 
   // configuration bus
   input  logic        cfg_write,
@@ -52,6 +53,7 @@ module ovf_cam_datapath #(
   output logic        rd_strip_end,
   output logic        rd_sync,
   output logic        pipe_sync_busy,
+  output logic        pipe_busy,
 
   // samples
   output logic        smp_valid,
@@ -114,6 +116,7 @@ module ovf_cam_datapath #(
   assign rd_strip_end = last_pipe[READ_STAGE+1];
   assign rd_sync = sync_pipe[READ_STAGE+1];
   assign pipe_sync_busy = (valid_pipe[1] & win_row_ok) | (sync_pipe[READ_STAGE:2] != '0);
+  assign pipe_busy = valid_pipe[READ_STAGE:1] != '0;
   assign smp_valid = valid_pipe[LAST_STAGE];
 
   // coefficients
@@ -139,6 +142,7 @@ module ovf_cam_datapath #(
     .cfg_pending (cfg_pending),
     .p0_valid    (p0_valid),
     .p0_first    (p0_first),
+    .commit_idle (commit_idle),
     .p0_x        (p0_x),
     .span_ok     (span_ok),
     .coef_x      (coef_x),

@@ -16,15 +16,15 @@ module ovf_cam_ingest (
 
   // from the core side, synchronized here
   input  logic        core_live,
-  input  logic [4:0]  released_gray,
+  input  logic [5:0]  released_gray,
   input  logic        marker_ack,
 
   // to the core side
   output logic        cam_live,
-  output logic [4:0]  completed_gray,
+  output logic [5:0]  completed_gray,
   output logic        marker_req,
   output logic [1:0]  marker_strip,
-  output logic [4:0]  marker_base,
+  output logic [5:0]  marker_base,
 
   // port A of the banks (index 2 * slot parity + column parity)
   output logic [3:0]  bank_men,
@@ -38,7 +38,7 @@ module ovf_cam_ingest (
 
   // synchronizers
   logic       core_live_sync;
-  logic [4:0] released_gray_sync;
+  logic [5:0] released_gray_sync;
   logic       marker_ack_sync;
 
   ovf_sync u_core_live_sync (
@@ -48,7 +48,7 @@ module ovf_cam_ingest (
     .q     (core_live_sync)
   );
 
-  ovf_sync #(.WIDTH(5)) u_released_sync (
+  ovf_sync #(.WIDTH(6)) u_released_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (released_gray),
@@ -63,11 +63,11 @@ module ovf_cam_ingest (
   );
 
   // released count
-  logic [4:0] released;
-  logic [4:0] released_decoded;
+  logic [5:0] released;
+  logic [5:0] released_decoded;
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       released_decoded[i] = ^(released_gray_sync >> i);
     end
   end
@@ -92,7 +92,7 @@ module ovf_cam_ingest (
   // handshake
   logic       discard;
   logic [5:0] beat;
-  logic [4:0] rows;
+  logic [5:0] rows;
   logic       accept;
   logic       start;
   logic       write;
@@ -124,7 +124,7 @@ module ovf_cam_ingest (
         beat <= beat_index + 6'd1;
       end
       if (row_done) begin
-        rows <= rows + 5'd1;
+        rows <= rows + 6'd1;
       end
     end
   end
@@ -151,16 +151,16 @@ module ovf_cam_ingest (
   // beat. Being registered, it cannot tell a first beat in advance, so it
   // stays low for every beat while a marker waits for its acknowledge. Both
   // window checks come from registers, and the link inputs only pick one.
-  logic [4:0] occupancy;
-  logic [4:0] occupancy_after_row;
+  logic [5:0] occupancy;
+  logic [5:0] occupancy_after_row;
   logic       room;
   logic       room_after_row;
   logic       ready_next;
 
   assign occupancy = rows - released;
-  assign occupancy_after_row = rows + 5'd1 - released;
-  assign room = occupancy < 5'd16;
-  assign room_after_row = occupancy_after_row < 5'd16;
+  assign occupancy_after_row = rows + 6'd1 - released;
+  assign room = occupancy < 6'd16;
+  assign room_after_row = occupancy_after_row < 6'd16;
   assign ready_next = core_live_sync && !pending && !start && (row_done ? room_after_row : room);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,10 +236,10 @@ module ovf_cam_ingest (
   // Gray code changes in one bit. While a marker waits, ready is low and no
   // row of the new strip can complete, which holds the count at the marker's
   // base until the core side knows where the strip begins.
-  logic [4:0] completed;
-  logic [4:0] completed_next;
+  logic [5:0] completed;
+  logic [5:0] completed_next;
 
-  assign completed_next = completed + {4'd0, write_row_end};
+  assign completed_next = completed + {5'd0, write_row_end};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

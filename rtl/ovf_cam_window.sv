@@ -11,14 +11,14 @@ module ovf_cam_window (
 
   // from the camera side, synchronized here
   input  logic       cam_live,
-  input  logic [4:0] completed_gray,
+  input  logic [5:0] completed_gray,
   input  logic       marker_req,
   input  logic [1:0] marker_strip,
-  input  logic [4:0] marker_base,
+  input  logic [5:0] marker_base,
 
   // to the camera side
   output logic       core_live,
-  output logic [4:0] released_gray,
+  output logic [5:0] released_gray,
   output logic       marker_ack,
 
   // quiesce for BIST
@@ -36,14 +36,16 @@ module ovf_cam_window (
 
   // row state at stage p1
   output logic       row_ok,
-  output logic [4:0] head,
+  output logic [4:0] row_head,
 
-  // bank reads
+  // datapath
   input  logic       rd_valid,
   input  logic       rd_row_end,
   input  logic       rd_strip_end,
   input  logic       rd_sync,
   input  logic       pipe_sync_busy,
+  input  logic       pipe_busy,
+  output logic       commit_idle,
 
   // status
   output logic       win_ready,
@@ -52,17 +54,23 @@ module ovf_cam_window (
   output logic       win_lost
 );
 
-  // Differences of 24 and more are taken as negative: the synchronized count
-  // can trail a marker's base by a row or two, and must not read as full.
-  function automatic logic holds_rows(input logic [4:0] upper, input logic [4:0] lower);
-    logic [4:0] difference;
-    difference = upper - lower;
-    return (difference >= 5'd15) && (difference < 5'd24);
+  // Counts are compared by their forward distance. Up to 16 rows is ahead and
+  // more is behind, so a view that trails by a row or two never reads as full.
+  function automatic logic holds_rows(input logic [5:0] upper, input logic [5:0] lower);
+    logic [5:0] distance;
+    distance = upper - lower;
+    return (distance >= 6'd15) && (distance <= 6'd16);
+  endfunction
+
+  function automatic logic lies_ahead(input logic [5:0] target, input logic [5:0] count);
+    logic [5:0] distance;
+    distance = target - count;
+    return (distance != 6'd0) && (distance <= 6'd16);
   endfunction
 
   // synchronizers
   logic       cam_live_sync;
-  logic [4:0] completed_gray_sync;
+  logic [5:0] completed_gray_sync;
   logic       marker_req_sync;
 
   ovf_sync u_cam_live_sync (
@@ -72,7 +80,7 @@ module ovf_cam_window (
     .q     (cam_live_sync)
   );
 
-  ovf_sync #(.WIDTH(5)) u_completed_sync (
+  ovf_sync #(.WIDTH(6)) u_completed_sync (
     .clk   (clk),
     .rst_n (cross_rst_n),
     .d     (completed_gray),
@@ -87,11 +95,11 @@ module ovf_cam_window (
   );
 
   // completed count
-  logic [4:0] completed;
-  logic [4:0] completed_decoded;
+  logic [5:0] completed;
+  logic [5:0] completed_decoded;
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       completed_decoded[i] = ^(completed_gray_sync >> i);
     end
   end
@@ -104,12 +112,15 @@ module ovf_cam_window (
     end
   end
 
-  // live report, after the camera side is seen live
+  // live report
+  // The core side goes live only once no in-sync pixel from before a crossing
+  // reset is still to be read, because the camera starts writing when it sees
+  // the report.
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       core_live <= 1'b0;
-    end else begin
-      core_live <= cam_live_sync;
+    end else if (cam_live_sync && !pipe_sync_busy) begin
+      core_live <= 1'b1;
     end
   end
 
@@ -124,42 +135,67 @@ module ovf_cam_window (
     end
   end
 
+  // strip start and row start
+  logic start;
+  logic row_start;
+
+  assign start = p0_valid && p0_first;
+  assign row_start = p0_valid && !p0_first && (p0_x == 8'd0);
+
+  // current strip
+  // No strip has started after a core reset, so no marker counts as late then.
+  logic       current_valid;
+  logic [1:0] current_strip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_strip <= '0;
+    end else if (start) begin
+      current_valid <= 1'b1;
+      current_strip <= p0_strip;
+    end
+  end
+
   // waiting marker
   logic       next_valid;
   logic [1:0] next_strip;
-  logic [4:0] next_base;
+  logic [5:0] next_base;
   logic [1:0] next_distance;
   logic       next_current;
   logic       next_ahead;
+  logic [1:0] next_lead;
+  logic       next_late;
   logic       primed;
+  logic       start_sync;
 
   assign next_distance = next_strip - p0_strip;
   assign next_current = next_valid && (next_distance == 2'd0);
   assign next_ahead = next_valid && (next_distance == 2'd1);
+  assign next_lead = next_strip - current_strip;
+  assign next_late = (next_lead == 2'd0) || (next_lead == 2'd3);
   assign primed = holds_rows(completed, next_base);
-
-  // strip start
-  logic start;
-  logic start_sync;
-
-  assign start = p0_valid && p0_first;
   assign start_sync = enable && next_current && primed;
 
-  // row start
-  logic       row_start;
-  logic [4:0] head_next_row;
-  logic       row_held;
-
-  assign row_start = p0_valid && !p0_first && (p0_x == 8'd0);
-  assign head_next_row = head + 5'd1;
-  assign row_held = holds_rows(completed, head_next_row) && (!next_valid || holds_rows(next_base, head_next_row));
-
   // marker take and drop
+  // Between strip starts a marker of the current or the previous strip is
+  // dropped, so a camera late for the current strip streams through it. A
+  // marker two strips on is kept. It can only come from a camera that skipped a
+  // strip after its reset, because a source must not send one two strips behind.
   logic take;
   logic drop;
 
-  assign take = !next_valid && (marker_req_sync != marker_ack);
-  assign drop = !enable || (p0_pend && !next_current && !next_ahead) || (start && (start_sync || !next_ahead));
+  assign take = core_live && !next_valid && (marker_req_sync != marker_ack);
+
+  always_comb begin
+    if (start) begin
+      drop = start_sync || !next_ahead;
+    end else if (p0_pend) begin
+      drop = !next_current && !next_ahead;
+    end else begin
+      drop = current_valid && next_late;
+    end
+  end
 
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
@@ -170,7 +206,7 @@ module ovf_cam_window (
     end else begin
       if (take) begin
         marker_ack <= !marker_ack;
-        next_valid <= enable;
+        next_valid <= 1'b1;
         next_strip <= marker_strip;
         next_base <= marker_base;
       end else if (drop) begin
@@ -179,21 +215,31 @@ module ovf_cam_window (
     end
   end
 
+  // read markers, ignored until live
+  logic read_row;
+  logic read_done;
+
+  assign read_row = core_live && rd_valid && rd_row_end && rd_sync;
+  assign read_done = core_live && rd_valid && rd_strip_end && rd_sync;
+
   // sync state
   // Tracking is sync while the strip's rows are still being fed and read. It ends
   // at the strip's last read, or when a new strip is pending and no pixel is fed,
   // which covers a strip that was abandoned. Pixels already past p0 are still
   // covered by the busy flag of the release.
-  logic sync;
-  logic sync_next;
-  logic tracking;
-  logic tracking_next;
-  logic read_done;
-  logic abandoned;
-  logic [4:0] head_next;
+  logic       sync;
+  logic       sync_next;
+  logic       tracking;
+  logic       tracking_next;
+  logic       abandoned;
+  logic [5:0] head;
+  logic [5:0] head_next;
+  logic [5:0] head_next_row;
+  logic       row_held;
 
-  assign read_done = rd_valid && rd_strip_end && rd_sync;
   assign abandoned = p0_pend && !p0_valid;
+  assign head_next_row = head + 6'd1;
+  assign row_held = holds_rows(completed, head_next_row) && (!next_valid || holds_rows(next_base, head_next_row));
 
   always_comb begin
     sync_next = sync;
@@ -215,12 +261,22 @@ module ovf_cam_window (
       sync <= 1'b0;
       tracking <= 1'b0;
       head <= '0;
-      row_ok <= 1'b0;
     end else begin
       sync <= sync_next;
       tracking <= tracking_next;
       head <= head_next;
+    end
+  end
+
+  // A crossing reset leaves the row decision of the pixel at p1 as it was, as
+  // it does for the pixels further on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_ok <= 1'b0;
+      row_head <= '0;
+    end else begin
       row_ok <= p0_valid && tracking_next;
+      row_head <= head_next[4:0];
     end
   end
 
@@ -229,21 +285,17 @@ module ovf_cam_window (
   // released count
   // While following the reads, each in-sync row releases one row once its last
   // pixel has been read.
-  logic [4:0] read_position;
-  logic       read_row;
+  logic [5:0] read_position;
   logic       follow_reads;
-  logic [4:0] target;
-  logic [4:0] gap;
+  logic [5:0] target;
   logic       step;
-  logic [4:0] released;
-  logic [4:0] released_next;
+  logic [5:0] released;
+  logic [5:0] released_next;
 
-  assign read_row = rd_valid && rd_row_end && rd_sync;
   assign follow_reads = tracking || pipe_sync_busy;
   assign target = follow_reads ? read_position : (next_valid ? next_base : completed);
-  assign gap = target - released;
-  assign step = (gap != 5'd0) && (gap < 5'd24);
-  assign released_next = released + {4'd0, step};
+  assign step = core_live && lies_ahead(target, released);
+  assign released_next = released + {5'd0, step};
 
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
@@ -254,7 +306,7 @@ module ovf_cam_window (
       if (start && start_sync) begin
         read_position <= next_base;
       end else if (read_row) begin
-        read_position <= read_position + 5'd1;
+        read_position <= read_position + 6'd1;
       end
       released <= released_next;
       released_gray <= released_next ^ (released_next >> 1);
@@ -262,21 +314,30 @@ module ovf_cam_window (
   end
 
   // strip status
+  // A crossing in reset or not yet live reports ahead, so that the strip start
+  // does not wait for it. That flag is therefore kept on the core reset.
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       win_ready <= 1'b0;
-      win_ahead <= 1'b0;
     end else begin
       win_ready <= p0_pend && next_current && primed;
-      win_ahead <= p0_pend && next_ahead;
     end
   end
 
-  // lost
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_ahead <= 1'b0;
+    end else begin
+      win_ahead <= p0_pend && (next_ahead || !core_live);
+    end
+  end
+
+  // strip activity and lost
   // The shadow follows sync but only the core reset clears it, so a crossing
   // reset inside a strip shows as a drop that no start or row check made. A
   // quiesce for BIST abandons the strip and is not counted.
   logic active;
+  logic active_next;
   logic sync_shadow;
   logic start_lost;
   logic row_lost;
@@ -286,19 +347,26 @@ module ovf_cam_window (
   assign row_lost = row_start && sync && !row_held;
   assign reset_lost = sync_shadow && !sync && active && !quiesce;
 
+  always_comb begin
+    active_next = active;
+    if (start) begin
+      active_next = 1'b1;
+    end else if ((p0_valid && p0_last) || abandoned || quiesce) begin
+      active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       sync_shadow <= 1'b0;
       win_lost <= 1'b0;
+      commit_idle <= 1'b0;
     end else begin
-      if (start) begin
-        active <= 1'b1;
-      end else if ((p0_valid && p0_last) || abandoned) begin
-        active <= 1'b0;
-      end
+      active <= active_next;
       sync_shadow <= sync_next;
       win_lost <= start_lost || row_lost || reset_lost;
+      commit_idle <= !active_next && !p0_valid && !pipe_busy;
     end
   end
 

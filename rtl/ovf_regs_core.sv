@@ -54,6 +54,7 @@ module ovf_regs_core #(
     IDLE    = 3'd0,
     EXECUTE = 3'd1,
     READ    = 3'd2,
+    CROSS   = 3'd5,
     FETCH   = 3'd3,
     RESPOND = 3'd4
   } state_t;
@@ -212,7 +213,12 @@ module ovf_regs_core #(
             state <= IDLE;
           end
         end
+        // the partition registers the read at its boundary, so its data
+        // comes two cycles after the strobe
         READ: begin
+          state <= CROSS;
+        end
+        CROSS: begin
           state <= FETCH;
         end
         FETCH: begin
