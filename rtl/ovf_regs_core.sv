@@ -261,14 +261,18 @@ module ovf_regs_core #(
       if (kind == KIND_NORM) begin
         norm_s <= op_wdata[15:0];
       end
-      if (kind == KIND_VIEW && component == 2'd0) begin
-        view_x[16*camera +: 16] <= op_wdata[15:0];
-      end
-      if (kind == KIND_VIEW && component == 2'd1) begin
-        view_y[16*camera +: 16] <= op_wdata[15:0];
-      end
-      if (kind == KIND_VIEW && component == 2'd2) begin
-        view_z[16*camera +: 16] <= op_wdata[15:0];
+      // a constant slice per camera: a variable slice written under an
+      // asynchronous reset was built wrongly by the open synthesis front end
+      for (int c = 0; c < 4; c++) begin
+        if (kind == KIND_VIEW && camera == 2'(c) && component == 2'd0) begin
+          view_x[16*c +: 16] <= op_wdata[15:0];
+        end
+        if (kind == KIND_VIEW && camera == 2'(c) && component == 2'd1) begin
+          view_y[16*c +: 16] <= op_wdata[15:0];
+        end
+        if (kind == KIND_VIEW && camera == 2'(c) && component == 2'd2) begin
+          view_z[16*c +: 16] <= op_wdata[15:0];
+        end
       end
     end
   end
