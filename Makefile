@@ -249,24 +249,26 @@ $(TOP)/stamps/floorplan_check.stamp: $(TOP)/stamps/def.stamp FORCE
 
 MODEL_DIR = $(BUILD)/model
 
-# $(call explore,NAME,SOURCE): the model compiled and explored, its report in
-# NAME.log
+# $(call explore,NAME,SOURCE): the model compiled and explored, with its
+# report in NAME.log and the verifier's exit code in NAME.status
 explore = rumur --threads $(THREADS) $(2) --output $(MODEL_DIR)/$(1).c; \
-  $(CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread; \
-  $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || true; \
-  grep -h -A3 "^Status" $(MODEL_DIR)/$(1).log
+  gcc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread; \
+  if $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; then echo 0; else echo 1; fi > $(MODEL_DIR)/$(1).status; \
+  grep -h "failed$$" $(MODEL_DIR)/$(1).log || true; \
+  grep -h "error(s) found\|No error found\|states, .* rules fired" $(MODEL_DIR)/$(1).log || true
 
 # The window protocol, then a copy with counts modulo 8, twice the window,
-# which must fail as the first fault of the protocol did.
+# which must fail as the first fault of the protocol did
 .PHONY: model
 model:
 	@set -e; mkdir -p $(MODEL_DIR); \
 	$(call explore,window,model/murphi/window.m); \
-	grep -q "No error found" $(MODEL_DIR)/window.log || { echo "model: window fails"; exit 1; }; \
+	if [ "$$(cat $(MODEL_DIR)/window.status)" != 0 ] || ! grep -q "No error found" $(MODEL_DIR)/window.log; then \
+	  echo "model: window fails"; exit 1; fi; \
 	sed 's/^\( *CNT: *\)16;/\18;/' model/murphi/window.m > $(MODEL_DIR)/window_cnt8.m; \
 	grep -q "CNT: 8;" $(MODEL_DIR)/window_cnt8.m; \
 	$(call explore,window_cnt8,$(MODEL_DIR)/window_cnt8.m); \
-	if grep -q "No error found" $(MODEL_DIR)/window_cnt8.log || ! grep -q "error" $(MODEL_DIR)/window_cnt8.log; then \
+	if [ "$$(cat $(MODEL_DIR)/window_cnt8.status)" = 0 ] || ! grep -q "error(s) found" $(MODEL_DIR)/window_cnt8.log; then \
 	  echo "model: counts modulo 8 pass, so the model can't see the fault"; exit 1; fi; \
 	echo "model: window passes, and fails with counts modulo 8"
 
@@ -332,9 +334,12 @@ test-floorplan: $(CAM)/stamps/def.stamp
 	  grep -F "$$expect" $(FLOORPLAN_TESTS)/$$name.log \
 	    || { echo "test-floorplan: $$name fails without '$$expect'"; cat $(FLOORPLAN_TESTS)/$$name.log; exit 1; }; \
 	done; \
-	$(call check_floorplan,partition,$(CAM_DEF),$(CAM_CONFIG),$(CAM_LEFS)) | tail -1
+	$(call check_floorplan,partition,$(CAM_DEF),$(CAM_CONFIG),$(CAM_LEFS)) > $(FLOORPLAN_TESTS)/ovf_cam.log \
+	  || { cat $(FLOORPLAN_TESTS)/ovf_cam.log; exit 1; }; \
+	tail -1 $(FLOORPLAN_TESTS)/ovf_cam.log
 
-# Every step runs in order and fails the target; make -k runs the rest too.
+# Every step runs in order, and a failed one fails the target. With make -k
+# the later steps still run.
 CI_STEPS = test-model signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
 KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
 

@@ -16,6 +16,7 @@ BANKS = [("u_bank_e0", "R0"), ("u_bank_e1", "MX"), ("u_bank_o0", "R0"), ("u_bank
 LINE_BUFFER_MASTER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 PARTITION_MASTER = "ovf_cam"
 PARTITIONS = ["u_cam_n", "u_cam_e", "u_cam_s", "u_cam_w"]
+HEIGHT_HANDSHAKE = ["hgt_valid", "hgt_first", "hgt_ready"]
 
 MARGIN = 17.5
 PARTITION_CORE_WIDTH = 1000.0
@@ -129,10 +130,15 @@ def find_macro(instances, master, name):
     return found[0]
 
 
-def cell_area(instances, lef):
+def scan_twin(master, lef):
+    twin = re.sub(r"^sg13g2_df", "sg13g2_sdf", master)
+    return twin if twin in lef else master
+
+
+def cell_area(instances, lef, scanned=False):
     area = {"standard": 0.0, "macro": 0.0}
     for master, _ in instances:
-        cell = lef.get(master)
+        cell = lef.get(scan_twin(master, lef) if scanned else master)
         if cell is None:
             raise SystemExit(f"floorplan: no LEF for {master}")
         area["macro" if cell["class"] == "BLOCK" else "standard"] += cell["width"] * cell["height"]
@@ -160,7 +166,9 @@ def top_outline(block_width):
 def partition(args):
     lef = read_lef(args.lef)
     ports, instances = read_netlist(args.netlist, args.top)
-    area = cell_area(instances, lef)
+    # Every flop of the partition becomes a scan flop after the floorplan, 15 um2
+    # larger, which is a seventh of the logic, so each is counted at its twin's size.
+    area = cell_area(instances, lef, scanned=True)
 
     # Outline
     # The core starts 1,000 um wide and widens until the top's 2:1 die
@@ -263,8 +271,11 @@ def top(args):
                 placed.add(port)
 
     # Height west, fused output east, core clock at the southwest corner
+    # hgt_ready is one gate from hgt_valid and hgt_first, so the three sit
+    # side by side at the north end of the group.
     band_centre = core[1] + band / 2
-    west = sorted((p for p in names if p.startswith("hgt_")), key=bus_key)
+    handshake = [p for p in HEIGHT_HANDSHAKE if p in names]
+    west = sorted((p for p in names if p.startswith("hgt_") and p not in handshake), key=bus_key) + handshake
     east = sorted((p for p in names if p.startswith("fus_")), key=bus_key)
     pins += [side_pin(p, 0.0, y) for p, y in spread(west, band_centre, SIDE_PIN_PITCH, 0.42).items()]
     pins += [side_pin(p, die[0], y) for p, y in spread(east, band_centre, SIDE_PIN_PITCH, 0.42).items()]

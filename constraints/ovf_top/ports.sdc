@@ -84,3 +84,10 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[28]}]
 set resets [get_ports {core_rst_n cam_n_rst_n cam_e_rst_n cam_s_rst_n cam_w_rst_n apb_presetn tap_trst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# The partitions' reset pins lead only to their own synchronizers, which their
+# timing view leaves out, so the view has no check there. The wires from the
+# reset ports to them get the same bound as above and no hold check.
+set partition_resets [get_pins {u_cam_*/core_rst_n u_cam_*/cam_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets

@@ -48,3 +48,12 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # buffer before placing, those of the netlist and of the scan outputs too.
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 0
+
+# Repair after global placement
+# The wire estimate runs short of the routed wires, so the limits keep a fifth
+# in hand. Wires are cut at 1,500 um, since a repeater on a shorter one costs
+# more delay than it saves on these layers.
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export MAX_WIRE_LENGTH = 1500
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_placed.tcl

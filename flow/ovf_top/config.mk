@@ -50,3 +50,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Timing-driven placement stays off, as in the partition.
 export PLACE_DENSITY     = 0.50
 export GPL_TIMING_DRIVEN = 0
+
+# Repair after global placement, as in the partition
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export MAX_WIRE_LENGTH = 1500
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_placed.tcl
