@@ -18,7 +18,10 @@ function, its arithmetic to the bit, the protocols between the units, and the
 physical plan.
 
 The size parameter is ``COEF_SETS``, the coefficient sets per camera (1 to 3).
-It is a parameter of ``ovf_cam`` with its default used at the top.
+It is a parameter of ``ovf_cam`` with its default used at the top. It is 1,
+the value nearest the planned 18,000 cells a partition at the first
+synthesis (runs/01_first_synthesis.rst); the partition still came to about
+26,800 cells.
 
 Rates and latency
 -----------------
@@ -532,9 +535,14 @@ enters within 100 um of the southwest corner on the west edge.
 
 Partition utilization (cells, taps and macros over the core) is 53% on the
 routed partition. The banks take 4 x 150,650 = 602,600 um2, so the core area
-is the routed cell area plus 602,600 um2, divided by 0.53. With a core about
-1,000 um wide, the bank column (685.49 um plus halos) leaves an east strip of
-about 250 um. The outline is measured on the first full pass and then frozen.
+is the routed cell area plus 602,600 um2, divided by 0.53. The floorplan
+script counts each flop at its scan twin's size and adds a share for the tree
+and repair. The core starts 1,000 um wide, so that the bank column (685.49 um
+plus halos) leaves an east strip for the logic, and is widened until the 2:1
+top keeps a band of about 340 um under the partitions. With the first placed
+cell area (about 507,000 um2) that gives a partition core of 1113.6 x 1946.7
+um, with an east strip of about 428 um, and a top die of 4721.28 x 2362.5 um
+(run 03). The outline is measured on the first full pass and then frozen.
 
 Inside ``ovf_cam`` the banks form a column along the west side in two
 face-to-face pairs, so that each channel serves two pin edges: ``bank_e0``

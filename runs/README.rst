@@ -55,3 +55,21 @@ lines, the cause and what followed.
      - 
      - 
      - 394,385 (24,096 cells)
+   * - `03 placement repair <03_placement_repair.rst>`_
+     - ovf_cam
+     - detailed placement
+     - +0.598
+     - 0
+     - -0.646 (ideal clocks)
+     -
+     -
+     - 507,277 (30,516 cells)
+   * - `03 placement repair <03_placement_repair.rst>`_
+     - ovf_top
+     - detailed placement
+     - +0.222
+     - 0
+     - -0.435 (ideal clocks)
+     -
+     -
+     - 392,707 (23,980 cells)
