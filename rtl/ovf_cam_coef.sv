@@ -1,9 +1,9 @@
 // Coefficient sets of one camera. The configuration bus writes and reads the shadow sets,
 // and a commit request waits until a strip's first pixel is at p0, or until no strip is in
 // progress, where that edge copies every shadow set into its active set. The span select
-// at p0 compares x with the spans the active sets will hold after that edge, and the set
-// is read out at p1, so the whole strip is computed with the new sets and every pixel
-// before it with the old ones.
+// at p0 compares x with the spans the active sets will hold after that edge, and the
+// selected set is registered at p2, so the whole strip is computed with the new sets and
+// every pixel before it with the old ones.
 module ovf_cam_coef #(
   parameter int COEF_SETS = 1
 ) (
@@ -27,8 +27,10 @@ module ovf_cam_coef #(
   input  logic               commit_idle,
   input  logic [7:0]         p0_x,
 
-  // selected set at p1, rows U, V, W
+  // span check at p1
   output logic               span_ok,
+
+  // selected set at p2, rows U, V, W
   output logic signed [19:0] coef_x [3],
   output logic signed [19:0] coef_y [3],
   output logic signed [15:0] coef_height [3],
@@ -230,19 +232,41 @@ module ovf_cam_coef #(
     end
   end
 
-  // selected set, one-hot
+  // set mux, one-hot
+  logic signed [19:0] selected_x [3];
+  logic signed [19:0] selected_y [3];
+  logic signed [15:0] selected_height [3];
+  logic signed [31:0] selected_const [3];
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      coef_x[i] = '0;
-      coef_y[i] = '0;
-      coef_height[i] = '0;
-      coef_const[i] = '0;
+      selected_x[i] = '0;
+      selected_y[i] = '0;
+      selected_height[i] = '0;
+      selected_const[i] = '0;
       for (int j = 0; j < COEF_SETS; j++) begin
-        coef_x[i] = coef_x[i] | (active_x[j][i] & {20{select[j]}});
-        coef_y[i] = coef_y[i] | (active_y[j][i] & {20{select[j]}});
-        coef_height[i] = coef_height[i] | (active_height[j][i] & {16{select[j]}});
-        coef_const[i] = coef_const[i] | (active_const[j][i] & {32{select[j]}});
+        selected_x[i] = selected_x[i] | (active_x[j][i] & {20{select[j]}});
+        selected_y[i] = selected_y[i] | (active_y[j][i] & {20{select[j]}});
+        selected_height[i] = selected_height[i] | (active_height[j][i] & {16{select[j]}});
+        selected_const[i] = selected_const[i] | (active_const[j][i] & {32{select[j]}});
       end
+    end
+  end
+
+  // selected set at p2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        coef_x[i] <= '0;
+        coef_y[i] <= '0;
+        coef_height[i] <= '0;
+        coef_const[i] <= '0;
+      end
+    end else begin
+      coef_x <= selected_x;
+      coef_y <= selected_y;
+      coef_height <= selected_height;
+      coef_const <= selected_const;
     end
   end
 

@@ -1,8 +1,9 @@
-// Core-clock datapath of the camera partition. A fed pixel at p0 is projected into the
-// camera window by the coefficient set whose span holds its x (p1 to p13), its 2x2
-// footprint is read from the four banks (address at p14, data at p16) and interpolated,
-// and the sample is presented at p23. The pipeline never stalls, and the markers that
-// window control needs travel with the pixel up to the bank read.
+// Core-clock datapath of the camera partition. A fed pixel at p0 selects the coefficient
+// set whose span holds its x, the set is registered with the pixel at p2, and the pixel is
+// projected into the camera window (p2 to p13). Its 2x2 footprint is read from the four
+// banks (address at p14, data at p16) and interpolated, and the sample is presented at
+// p23. The pipeline never stalls, and the markers that window control needs travel with
+// the pixel up to the bank read.
 module ovf_cam_datapath #(
   parameter int COEF_SETS = 1
 ) (
@@ -70,6 +71,9 @@ module ovf_cam_datapath #(
   logic [7:0]  x_p1;
   logic [11:0] y_p1;
   logic [15:0] height_p1;
+  logic [7:0]  x_p2;
+  logic [11:0] y_p2;
+  logic [15:0] height_p2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,6 +84,19 @@ module ovf_cam_datapath #(
       x_p1 <= p0_x;
       y_p1 <= p0_y;
       height_p1 <= p0_height;
+    end
+  end
+
+  // p2, with the selected set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_p2 <= '0;
+      y_p2 <= '0;
+      height_p2 <= '0;
+    end else begin
+      x_p2 <= x_p1;
+      y_p2 <= y_p1;
+      height_p2 <= height_p1;
     end
   end
 
@@ -160,9 +177,9 @@ module ovf_cam_datapath #(
     .clk         (clk),
     .rst_n       (rst_n),
     .in_ok       (valid_pipe[1] & win_row_ok & span_ok),
-    .x           (x_p1),
-    .y           (y_p1),
-    .height      (height_p1),
+    .x           (x_p2),
+    .y           (y_p2),
+    .height      (height_p2),
     .coef_x      (coef_x),
     .coef_y      (coef_y),
     .coef_height (coef_height),
