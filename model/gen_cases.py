@@ -350,6 +350,36 @@ def steep_heights():
     return heights
 
 
+# Slopes case: NORM_S = 1 and ramps of every steepness, so that the normal's
+# exponent k takes every value from 0 to 10. A ramp of s per column gives
+# q = 4 s^2 + 1, and the corner runs up by 500 per column and per row, where q
+# passes 2^20 only with both gradients large.
+
+SLOPES_ROWS = 3
+SLOPES_NORM_S = 1
+SLOPES_STEPS = (1, 2, 5, 12, 24, 48, 96, 192, 384)
+SLOPES_RUN = 6
+
+
+def slopes_heights():
+    profile = []
+    level = H0
+    for step in SLOPES_STEPS:
+        for sign in (1, -1):
+            for _ in range(SLOPES_RUN):
+                profile.append(level)
+                level += sign * step
+            profile.append(level)
+        profile.extend([level] * 3)
+    corner = len(profile)
+    profile.extend([H0] * (WIDTH - len(profile)))
+    heights = [list(profile) for _ in range(SLOPES_ROWS)]
+    for y in range(SLOPES_ROWS):
+        for x in range(corner, corner + 5):
+            heights[y][x] = H0 + 500 * (x - corner) + 500 * y
+    return heights
+
+
 # Cases
 
 @dataclass
@@ -370,6 +400,7 @@ def build_cases():
     commit = make_board(0x4F5604, 8)
     flat = make_board(0x4F5605, 2)
     steep = make_board(0x4F5606, STEEP_ROWS)
+    slopes = make_board(0x4F5607, SLOPES_ROWS)
 
     realistic = realistic_cameras()
     variant = realistic_cameras(variant=True)
@@ -402,6 +433,9 @@ def build_cases():
                       "constant heights, weights from the view z components"))
     cases.append(Case("steep", 0, steep_heights(), steep.images, realistic, 0,
                       "NORM_S = 0, steps that clamp the normal, q = 0 on flat pixels"))
+    cases.append(Case("slopes", 1, slopes_heights(), slopes.images, realistic, SLOPES_NORM_S,
+                      "NORM_S = 1, ramps of every steepness, so that the normal's k\n"
+                      "takes every value from 0 to 10"))
     return cases
 
 

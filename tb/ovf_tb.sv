@@ -5,6 +5,7 @@ module ovf_tb;
   import ovf_tb_pkg::*;
 
   real     period_ns = 8.68;
+  real     core_clock_ns = 8.68;
   real     camera_period [4] = '{CAMERA_NS, CAMERA_NS, CAMERA_NS, CAMERA_NS};
   // The slow clocks share edges with the camera clocks, which keeps the
   // number of distinct event times and so the run time down. The random run
@@ -199,6 +200,7 @@ module ovf_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     u_check.period_ns = period_ns;
+    core_clock_ns = period_ns;
     if (test == "random") begin
       void'($urandom(seed));
       for (int c = 0; c < 4; c++) camera_phase[c] = real'($urandom % 1000) / 100.0;
@@ -207,12 +209,12 @@ module ovf_tb;
     end
 
     fork
-      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      forever #(core_clock_ns / 2.0) core_clk = ~core_clk;
       begin #(camera_phase[0]); forever #(camera_period[0] / 2.0) cam_clk[0] = ~cam_clk[0]; end
       begin #(camera_phase[1]); forever #(camera_period[1] / 2.0) cam_clk[1] = ~cam_clk[1]; end
       begin #(camera_phase[2]); forever #(camera_period[2] / 2.0) cam_clk[2] = ~cam_clk[2]; end
       begin #(camera_phase[3]); forever #(camera_period[3] / 2.0) cam_clk[3] = ~cam_clk[3]; end
-      begin #(apb_phase); forever #10.0 apb_pclk = ~apb_pclk; end
+      begin #(apb_phase); forever #(APB_NS / 2.0) apb_pclk = ~apb_pclk; end
       begin #(tap_phase); forever #20.0 tap_tck = ~tap_tck; end
     join_none
 
@@ -226,7 +228,7 @@ module ovf_tb;
       "commit":    begin watchdog_ns = 0.25e6; start_watchdog(); u_flow.run_commit(); end
       "disable":   begin watchdog_ns = 0.3e6; start_watchdog(); u_flow.run_disable(); end
       "late":      begin watchdog_ns = 0.6e6; start_watchdog(); u_flow.run_late(); end
-      "strips":    begin watchdog_ns = 0.4e6; start_watchdog(); u_flow.run_strips(); end
+      "strips":    begin watchdog_ns = 0.5e6; start_watchdog(); u_flow.run_strips(); end
       "edges":     begin watchdog_ns = 0.2e6; start_watchdog(); u_flow.run_edges(); end
       "bist":      begin watchdog_ns = 0.4e6; start_watchdog(); u_upset.run_bist(); end
       "numbering": begin watchdog_ns = 0.3e6; start_watchdog(); u_upset.run_numbering(); end
@@ -244,7 +246,7 @@ module ovf_tb;
       "disable":   used = (1 << CASE_ODD3) | (1 << CASE_ODD5) | (1 << CASE_FLAT);
       "strips",
       "random":    used = (1 << CASE_ODD3) | (1 << CASE_ODD5);
-      "edges":     used = (1 << CASE_EDGES) | (1 << CASE_STEEP);
+      "edges":     used = (1 << CASE_EDGES) | (1 << CASE_STEEP) | (1 << CASE_SLOPES);
       "sweep":     used = (1 << CASE_ODD3);
       default:     used = (1 << CASE_ODD5);
     endcase
@@ -314,6 +316,13 @@ module ovf_tb;
     do @(posedge core_clk);
     while (!(u_height.idle() && u_check.expected_empty()));
     repeat (PIPELINE + 8) @(posedge core_clk);
+  endtask
+
+  // A new core clock period from the next rising edge on, only while no
+  // strip is in flight, since the checker counts in cycles of period_ns
+  task automatic set_core_clock(input real ns);
+    @(posedge core_clk);
+    core_clock_ns = ns;
   endtask
 
   task automatic wait_cycles(input int count);

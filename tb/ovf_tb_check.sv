@@ -58,11 +58,18 @@ module ovf_tb_check
   int         i_rows     [4][INSTANCE_SLOTS];
   int         i_fate     [4][INSTANCE_SLOTS];
   realtime    i_row_time [4][INSTANCE_SLOTS][MAX_CAMERA_ROWS];
+  realtime    i_taken    [4][INSTANCE_SLOTS];
   realtime    void_time  [4][$];
   realtime    reset_time [4][$];
   int         last_marker_tag [4];
   int         last_row_tag    [4];
   int         last_row_index  [4];
+
+  // The core side holds one marker per camera. One handed over while it is
+  // full waits at the camera side until the next partition strip start.
+  int         held   [4];
+  int         queued [4];
+  int         markers_queued = 0;
 
   initial begin
     queue.delete();
@@ -71,6 +78,8 @@ module ovf_tb_check
       last_marker_tag[c] = -1;
       last_row_tag[c] = -1;
       last_row_index[c] = -1;
+      held[c] = -1;
+      queued[c] = -1;
       void_time[c].delete();
       reset_time[c].delete();
     end
@@ -128,6 +137,7 @@ module ovf_tb_check
       check_start(id);
     end
     if (x == 0 && y >= 1) s_decision[slot][y - 1] = now;
+    if (x == 0 && y == 1) partition_start(s_number[slot], now);
     entry.strip = id;
     if (y >= 1) begin
       entry.x = x;
@@ -165,9 +175,46 @@ module ovf_tb_check
     i_tag[camera][slot] = tag;
     i_marker[camera][slot] = now;
     i_rows[camera][slot] = 0;
-    i_fate[camera][slot] = marker_fate(number, now);
     last_marker_tag[camera] = tag;
+    if (held[camera] >= 0) begin
+      queued[camera] = id;
+      markers_queued++;
+      i_taken[camera][slot] = NEVER;
+      i_fate[camera][slot] = MARKER_DROP;
+    end else begin
+      take_marker(camera, id, now);
+    end
     return id;
+  endfunction
+
+  function automatic void take_marker(input int camera, input int id, input realtime now);
+    int slot;
+    slot = id % INSTANCE_SLOTS;
+    i_taken[camera][slot] = now;
+    i_fate[camera][slot] = marker_fate(i_number[camera][slot], now);
+    held[camera] = (i_fate[camera][slot] == MARKER_KEEP) ? id : -1;
+  endfunction
+
+  // At a strip start in the partitions, which see its first fed pixel 6
+  // cycles after acceptance, a held marker one strip ahead stays and any
+  // other leaves. A waiting marker is taken in the cycle after, which is
+  // placed 10 cycles after the acceptance to leave a margin.
+  localparam int TAKE_DELAY = 10;
+
+  function automatic void partition_start(input int number, input realtime now);
+    int waiting;
+    for (int c = 0; c < 4; c++) begin
+      if (held[c] < 0 || i_number[c][held[c] % INSTANCE_SLOTS] == (number + 1) % 4) continue;
+      held[c] = -1;
+      waiting = queued[c];
+      queued[c] = -1;
+      if (waiting >= 0) take_marker(c, waiting, now + TAKE_DELAY * period_ns);
+    end
+  endfunction
+
+  function automatic void forget_markers(input int camera);
+    held[camera] = -1;
+    queued[camera] = -1;
   endfunction
 
   function automatic void camera_row(input int camera, input int id, input int row, input int tag,
@@ -183,11 +230,15 @@ module ovf_tb_check
   function automatic void camera_reset(input int camera, input realtime now);
     reset_time[camera].push_back(now);
     void_time[camera].push_back(now);
+    forget_markers(camera);
   endfunction
 
   // Camera strips whose marker came before this time no longer count
   function automatic void void_cameras(input realtime now);
-    for (int c = 0; c < 4; c++) void_time[c].push_back(now);
+    for (int c = 0; c < 4; c++) begin
+      void_time[c].push_back(now);
+      forget_markers(c);
+    end
   endfunction
 
   function automatic void core_reset(input realtime now);
@@ -223,14 +274,15 @@ module ovf_tb_check
 
   // Whether the core side keeps a marker it takes now. While a strip start
   // is pending it keeps the pending number and the next one. Otherwise it
-  // keeps only the current strip's number plus one. Near a change of that state, and
-  // while the flush may still hide a presented strip, either is allowed.
+  // keeps only the current strip's number plus one, or any number before the
+  // first strip after a core reset. Near a change of that state, and while
+  // the flush may still hide a presented strip, either is allowed.
   function automatic bit keep_when_pending(input int number, input int pending_number);
     return ((number - pending_number + 4) % 4) <= 1;
   endfunction
 
   function automatic bit keep_when_idle(input int number);
-    return current_number >= 0 && number == (current_number + 1) % 4;
+    return current_number < 0 || number == (current_number + 1) % 4;
   endfunction
 
   function automatic int marker_fate(input int number, input realtime now);
@@ -250,8 +302,8 @@ module ovf_tb_check
       end
     end else begin
       keep = keep_when_idle(number);
-      if (current_number < 0) unsure = 1'b1;
-      if (now < current_since + margin) unsure |= (keep_when_pending(number, current_number) != keep);
+      if (current_number >= 0 && now < current_since + margin)
+        unsure = (keep_when_pending(number, current_number) != keep);
     end
     if (unsure) return MARKER_MAYBE;
     return keep ? MARKER_KEEP : MARKER_DROP;
@@ -268,7 +320,7 @@ module ovf_tb_check
     for (int id = instances[camera] - 1; id >= 0 && id >= instances[camera] - INSTANCE_SLOTS; id--) begin
       slot = id % INSTANCE_SLOTS;
       if (i_marker[camera][slot] <= after) break;
-      if (i_marker[camera][slot] >= now) continue;
+      if (i_taken[camera][slot] >= now) continue;
       if (i_fate[camera][slot] == MARKER_KEEP || (with_maybe && i_fate[camera][slot] == MARKER_MAYBE))
         return (i_number[camera][slot] == number) ? id : -1;
     end
@@ -296,7 +348,7 @@ module ovf_tb_check
 
   function automatic realtime marker_time(input int camera, input int id);
     if (id < 0) return NEVER;
-    return i_marker[camera][id % INSTANCE_SLOTS];
+    return i_taken[camera][id % INSTANCE_SLOTS];
   endfunction
 
   // Marker of the newest camera strip sent under a tag

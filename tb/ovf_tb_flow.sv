@@ -5,6 +5,11 @@ module ovf_tb_flow
   import ovf_tb_pkg::*;
 ();
 
+  // settings of the commit and strips runs
+  localparam real SLOW_CORE    = 3.0;
+  localparam int  SURPLUS_ROWS = 20;
+  localparam int  SLOW_IDLE    = 300;
+
   // Two textured strips back to back at the line rate
   task automatic run_workload();
     real rate;
@@ -47,12 +52,17 @@ module ovf_tb_flow
       if (first_coef < 0 && word[43:32] >= 12'h100) first_coef = i;
     end
 
-    // registers read back as written, and with no strip in progress the commit is copied at once
+    // Registers read back as written, and with no strip in progress the
+    // commit is copied at once. The reads run back to back with the core
+    // clock at a third of its rate, where each access takes several APB
+    // cycles on the core side.
+    ovf_tb.set_core_clock(SLOW_CORE * ovf_tb.period_ns);
     for (int i = 0; i < count - 1; i++) begin
       word = ovf_tb.u_cases.setting[CASE_COMMIT_A][i];
       ovf_tb.apb_expect(word[43:32], readback_value(word[43:32], word[31:0]));
     end
     ovf_tb.apb_expect(REG_COMMIT, 32'h0);
+    ovf_tb.set_core_clock(ovf_tb.period_ns);
 
     // commit_b's shadow sets are written while strip 0 waits and runs
     ovf_tb.present_first(CASE_COMMIT_A, 1, 4'hF, 0);
@@ -201,6 +211,7 @@ module ovf_tb_flow
 
   // Odd camera strip lengths back to back, surplus and missing camera rows
   task automatic run_strips();
+    int slot;
     ovf_tb.setup(CASE_ODD3);
 
     ovf_tb.present_first(CASE_ODD3, 2, 4'hF, 0);
@@ -221,19 +232,69 @@ module ovf_tb_flow
     ovf_tb.queue_strip(CASE_ODD5, 1, 4'hF);
     ovf_tb.queue_strip(CASE_ODD5, 2, 4'hF);
     ovf_tb.queue_strip(CASE_ODD3, 3, 4'hF);
+
+    // Every camera two rows short on slow height rows, so that the next
+    // marker is held when row 2 starts, whose rows are all there. Then 15
+    // rows only, so that the marker after them waits behind the held one.
+    for (int c = 0; c < 4; c++) begin
+      ovf_tb.queue_camera(c, CASE_ODD5, 0, 6, 17);
+      ovf_tb.queue_camera(c, CASE_ODD5, 1, 7, 15);
+      ovf_tb.queue_camera(c, CASE_ODD3, 2, 8, 17 + SURPLUS_ROWS);
+    end
+    ovf_tb.queue_cameras(4'hF, CASE_ODD5, 3, 9);
+    ovf_tb.queue_strip(CASE_ODD5, 0, 4'hF, SLOW_IDLE);
+    wait_markers(8, NEVER);
+    slot = ovf_tb.u_check.slot_of(ovf_tb.u_check.strips - 1);
+    for (int c = 0; c < 4; c++)
+      if (ovf_tb.u_check.s_decision[slot][2] == NEVER ||
+          ovf_tb.u_check.tag_marker(c, 7) > ovf_tb.u_check.s_decision[slot][2] - 2 * START_SLACK * ovf_tb.period_ns)
+        bench_fail($sformatf("cam_%s sent the marker of tag 7 too late for row 2 of strip %0d",
+                             camera_name[c], ovf_tb.u_check.strips - 1));
+    if (ovf_tb.u_check.markers_queued != 4)
+      bench_fail($sformatf("%0d markers of tag 8 waited behind a held one, 4 expected", ovf_tb.u_check.markers_queued));
+    ovf_tb.queue_strip(CASE_ODD5, 1, 4'hF);
+    ovf_tb.queue_strip(CASE_ODD3, 2, 4'hF);
+    ovf_tb.wait_idle();
+
+    // surplus rows flow with no strip pending
+    wait_markers(9, $realtime + (SURPLUS_ROWS + WINDOW_ROWS) * BEATS * CAMERA_NS);
+    ovf_tb.queue_strip(CASE_ODD5, 3, 4'hF);
     ovf_tb.wait_idle();
     ovf_tb.check_lost();
   endtask
 
-  // Footprints on every window edge, then steep normals
+  // Until every camera has sent the marker of a tag
+  task automatic wait_markers(input int tag, input realtime deadline);
+    int waiting;
+    do begin
+      @(posedge ovf_tb.core_clk);
+      waiting = -1;
+      for (int c = 0; c < 4; c++)
+        if (waiting < 0 && ovf_tb.u_check.last_marker_tag[c] != tag) waiting = c;
+      if (waiting >= 0 && $realtime > deadline)
+        bench_fail($sformatf("cam_%s stalled: the marker of tag %0d is not sent by %0.0f ns",
+                             camera_name[waiting], tag, deadline));
+    end while (waiting >= 0);
+  endtask
+
+  // Footprints on every window edge, then steep normals and every exponent
+  // of the normal. The cameras send first, since before the first strip
+  // after a reset no marker counts as late.
   task automatic run_edges();
     ovf_tb.setup(CASE_EDGES);
-    ovf_tb.present_first(CASE_EDGES, 0, 4'hF, 0);
+    ovf_tb.queue_cameras(4'hF, CASE_EDGES, 0, 0);
+    wait_markers(0, NEVER);
+    ovf_tb.queue_strip(CASE_EDGES, 0, 4'hF);
     ovf_tb.wait_idle();
 
     ovf_tb.configure(CASE_STEEP);
     ovf_tb.queue_cameras(4'hF, CASE_STEEP, 1, 1);
     ovf_tb.queue_strip(CASE_STEEP, 1, 4'hF);
+    ovf_tb.wait_idle();
+
+    ovf_tb.configure(CASE_SLOPES);
+    ovf_tb.queue_cameras(4'hF, CASE_SLOPES, 2, 2);
+    ovf_tb.queue_strip(CASE_SLOPES, 2, 4'hF);
     ovf_tb.wait_idle();
     ovf_tb.check_lost();
   endtask

@@ -13,6 +13,7 @@ package ovf_tb_pkg;
   localparam int  FLUSH_CYCLES  = 256;
   localparam real RESET_NS      = 160.0;
   localparam real CAMERA_NS     = 10.0;
+  localparam real APB_NS        = 20.0;
   localparam real GOAL_MPIXEL   = 102.4;
   localparam real NEVER         = 1.0e15;
 
@@ -49,10 +50,11 @@ package ovf_tb_pkg;
   localparam int CASE_COMMIT_B   = 6;
   localparam int CASE_FLAT       = 7;
   localparam int CASE_STEEP      = 8;
-  localparam int NUM_CASES       = 9;
+  localparam int CASE_SLOPES     = 9;
+  localparam int NUM_CASES       = 10;
 
   string case_name [NUM_CASES] = '{"workload_a", "workload_b", "odd3", "odd5", "edges",
-                                   "commit_a", "commit_b", "flat", "steep"};
+                                   "commit_a", "commit_b", "flat", "steep", "slopes"};
   string camera_name [4] = '{"n", "e", "s", "w"};
 
   // registers

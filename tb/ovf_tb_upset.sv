@@ -136,10 +136,36 @@ module ovf_tb_upset
     ovf_tb.apb_expect(REG_COMMIT, 32'h1);
     ovf_tb.wait_idle();
 
-    // TAP reset while BIST runs in mid-traffic
+    // a core reset ends a coefficient write that waits for a pending commit
+    // with PSLVERR within 8 cycles
     ovf_tb.queue_cameras(4'hF, CASE_ODD5, 8, 8);
     ovf_tb.queue_strip(CASE_ODD5, 8, 4'hF);
-    ovf_tb.wait_accept(8, 64, 2);
+    ovf_tb.wait_accept(8, 0, 1);
+    ovf_tb.apb_write(REG_COMMIT, 32'h1);
+    fork
+      begin
+        ovf_tb.u_apb.access(1'b1, word[43:32], word[31:0] ^ 32'h1, 1'b0, data, error, abandoned);
+        if (abandoned || !error || $realtime > ends)
+          bench_fail($sformatf("a coefficient write waiting for its commit ended %0.0f ns after a core reset with PSLVERR %0d",
+                               $realtime - ends + 8 * APB_NS, error));
+      end
+      begin
+        ovf_tb.wait_accept(8, 100, 2);
+        #2.0;
+        ends = $realtime + 8 * APB_NS;
+        ovf_tb.pulse_core_reset(RESET_NS);
+      end
+    join
+    ovf_tb.apb_first_after_reset("core reset");
+    ovf_tb.abandon_cameras(4'hF, 4);
+    ovf_tb.expect_reset_values();
+    ovf_tb.configure(CASE_ODD5);
+    ovf_tb.present_first(CASE_ODD5, 9, 4'hF, 9);
+
+    // TAP reset while BIST runs in mid-traffic
+    ovf_tb.queue_cameras(4'hF, CASE_ODD5, 10, 10);
+    ovf_tb.queue_strip(CASE_ODD5, 10, 4'hF);
+    ovf_tb.wait_accept(10, 64, 2);
     enter_bist();
     ovf_tb.apb_expect(REG_COMMIT, 32'h0);
     ovf_tb.bist_status(status, captured);
@@ -154,10 +180,10 @@ module ovf_tb_upset
     check_watch(running);
     leave_bist();
     ovf_tb.apb_expect(REG_STATUS, 32'h0, 32'h200);
-    ovf_tb.present_first(CASE_ODD5, 9, 4'hF, 9);
+    ovf_tb.present_first(CASE_ODD5, 11, 4'hF, 11);
 
     // every reset at once in row 3
-    ovf_tb.wait_accept(9, 200, 3);
+    ovf_tb.wait_accept(11, 200, 3);
     #1.3;
     ovf_tb.u_check.core_reset($realtime);
     for (int c = 0; c < 4; c++) ovf_tb.u_check.camera_reset(c, $realtime);
@@ -178,7 +204,7 @@ module ovf_tb_upset
     ovf_tb.abandon_cameras(4'hF, 4);
     ovf_tb.expect_reset_values();
     ovf_tb.configure(CASE_ODD5);
-    ovf_tb.present_first(CASE_ODD5, 10, 4'hF, 10);
+    ovf_tb.present_first(CASE_ODD5, 12, 4'hF, 12);
     ovf_tb.wait_idle();
     ovf_tb.check_lost();
   endtask
