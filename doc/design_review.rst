@@ -68,8 +68,9 @@ plusargs (tb/README.rst describes them).
        while either side is in reset, and each count steps by one; the camera
        rejoins at its next strip start; after a core reset the top discards
        height input until ``hgt_first``.
-     - ``test=resets`` (each reset alone in mid-traffic, at minimum length,
-       swept over the cycles of a count and marker crossing)
+     - ``test=resets`` (each reset alone in mid-traffic, at minimum length)
+       and ``test=sweep`` (a camera reset in each cycle of a count and a
+       marker crossing)
    * - R7
      - A camera 115 cycles late delays accepted pixels to about 447 cycles; a
        stopped camera holds ``hgt_ready`` low for ever.
@@ -136,7 +137,7 @@ plusargs (tb/README.rst describes them).
        marker is one strip ahead reports ``win_ahead``, is invalid for that
        strip only, and keeps its rows for the next; markers behind the height
        stream are dropped.
-     - ``test=numbering``
+     - ``test=numbering``, ``test=sweep``
    * - S2
      - With 17 or more surplus rows the window fills and the next
        ``cam_X_first`` can never be accepted, so the next strip start hangs.
