@@ -9,6 +9,8 @@ EQUIV_EXE := eqcheck
 
 TOOL_FILES = tools/tools.mk tools/synth.tcl tools/equivalence.py
 
+include tools/sim.mk
+
 # Synthesis reads SDC files only below their own folder and those named here,
 # and the constraints source /opt/signoff/sdc.tcl.
 SYNTH_SDC_DIRS = /opt/signoff
