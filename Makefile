@@ -167,6 +167,72 @@ $(CAM)/stamps/floorplan_check.stamp: $(CAM)/stamps/def.stamp FORCE
 	$(call stage,$@,$< scripts/check_floorplan.py scripts/floorplan.py $(CAM_CONFIG), \
 	  $(call check_floorplan,partition,$(CAM_DEF),$(CAM_CONFIG),$(CAM_LEFS)))
 
+# Clock trees, routing and GDS of the partition
+include tools/layout.mk
+
+CAM_REPORTS  = $(CAM)/reports/ihp-sg13g2/ovf_cam/base
+CAM_LOGS     = $(CAM)/logs/ihp-sg13g2/ovf_cam/base
+CAM_LATE     = $(ORFS_CAM) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+CAM_FINAL    = $(CAM)/final
+
+.PHONY: cts-cam groute-cam route-cam gds-cam
+cts-cam:    $(CAM)/stamps/cts.stamp
+groute-cam: $(CAM)/stamps/groute.stamp
+route-cam:  $(CAM)/stamps/route.stamp
+gds-cam:    $(CAM)/stamps/gds.stamp
+
+# Clock trees with a branch for each bank, then repair against their arrivals
+$(CAM)/stamps/cts.stamp: $(CAM)/stamps/place.stamp FORCE
+	$(call stage,$@,$< $(CAM_CONFIG) $(CAM_SDC_ALL) $(addprefix flow/scripts/,bank_clocks.tcl cts_repair.tcl report_figures.tcl) \
+	    tools/layout.mk, \
+	  $(CAM_LATE) do-4_1_cts do-4_cts; \
+	  cat $(CAM_REPORTS)/figures_cts.txt)
+
+# Global routes, repair on their wires, and a map of what overflows
+$(CAM)/stamps/groute.stamp: $(CAM)/stamps/cts.stamp FORCE
+	$(call stage,$@,$< $(addprefix flow/scripts/,groute_checks.tcl report_figures.tcl write_def.tcl congestion_map.py), \
+	  $(CAM_LATE) do-5_1_grt; \
+	  mkdir -p $(CAM)/groute $(CAM)/image; \
+	  export DEF_ODB=$(CAM_RESULTS)/5_1_grt.odb DEF_FILE=$(CAM)/groute/5_1_grt.def; \
+	  $(call layout,flow/scripts/write_def.tcl,$(CAM)/groute/write_def.log); \
+	  python3 flow/scripts/congestion_map.py --def $(CAM)/groute/5_1_grt.def $(addprefix --lef ,$(CAM_LEFS)) \
+	    --congestion $(CAM_REPORTS)/congestion_post_recover_power.rpt --out $(CAM)/image/ovf_cam_groute.png \
+	    > $(CAM)/groute/overflow.txt; \
+	  cat $(CAM_REPORTS)/figures_grt.txt $(CAM)/groute/overflow.txt)
+
+# Detailed routes, antenna repair and fill cells, timed on extracted wires.
+# They start only from global routes that overflow by no more than
+# ROUTE_OVERFLOW_LIMIT tracks.
+ROUTE_OVERFLOW_LIMIT ?= 0
+
+$(CAM)/stamps/route.stamp: $(CAM)/stamps/groute.stamp FORCE
+	$(call stage,$@,$< $(addprefix flow/scripts/,report_figures.tcl write_def.tcl save_image.tcl) \
+	    -s "$(ROUTE_OVERFLOW_LIMIT)", \
+	  overflow=$$(sed -n 's/^overflow_tracks //p' $(CAM)/groute/overflow.txt); \
+	  [ -n "$$overflow" ] && [ "$$overflow" -le $(ROUTE_OVERFLOW_LIMIT) ] \
+	    || { echo "route-cam: global routes overflow by $${overflow:-an unknown count of} tracks against a limit of $(ROUTE_OVERFLOW_LIMIT)"; exit 1; }; \
+	  $(CAM_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  export PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FIGURES_SDC=$(CAM_SDC) \
+	    FIGURES_SLOW_LIBS="$(CAM_SLOW)" FIGURES_FAST_LIBS="$(CAM_FAST)" FIGURES_ODB=$(CAM_RESULTS)/5_route.odb \
+	    FIGURES_FILE=$(CAM_REPORTS)/figures_route.txt; \
+	  $(call layout,flow/scripts/report_figures.tcl,$(CAM_LOGS)/figures_route.log); \
+	  mkdir -p $(CAM)/route $(CAM)/image; \
+	  export DEF_ODB=$(CAM_RESULTS)/5_route.odb DEF_FILE=$(CAM)/route/5_route.def; \
+	  $(call layout,flow/scripts/write_def.tcl,$(CAM)/route/write_def.log); \
+	  export IMAGE_LEFS="$(CAM_LEFS)" IMAGE_DEF=$(CAM)/route/5_route.def IMAGE_FILE=$(CAM)/image/ovf_cam_routed.png \
+	    IMAGE_RESOLUTION=1.5; \
+	  $(call draw,flow/scripts/save_image.tcl,$(CAM)/image/save_routed.log); \
+	  cat $(CAM_REPORTS)/figures_route.txt; \
+	  echo "router_violations $$(grep -c "violation type" $(CAM_REPORTS)/5_route_drc.rpt || true)")
+
+# Final database, DEF and GDS, copied where sign-off reads them
+$(CAM)/stamps/gds.stamp: $(CAM)/stamps/route.stamp FORCE
+	$(call stage,$@,$<, \
+	  $(CAM_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	  mkdir -p $(CAM_FINAL); \
+	  cp $(CAM_RESULTS)/6_final.def $(CAM_FINAL)/ovf_cam.def; \
+	  cp $(CAM_RESULTS)/6_final.gds $(CAM_FINAL)/ovf_cam.gds)
+
 # ==============================================================================
 # Top level
 # ==============================================================================
@@ -299,6 +365,76 @@ early-cam: $(CAM)/stamps/def.stamp
 
 early-top: $(TOP)/stamps/def.stamp
 	@$(call signoff_run,signoff/ovf_top.toml,--early $(TOP_DEF),early_top,PARTIAL)
+
+# ==============================================================================
+# Reset and BIST simulations
+# ==============================================================================
+
+# Netlists under test. The synthesized ones stand in until routing gives the
+# final netlists, which are passed in the same way.
+TOP_NETLIST ?= $(TOP_SYNTH)/ovf_top.v
+CAM_NETLIST ?= $(CAM_SYNTH)/ovf_cam.v
+
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+SRAM_CORE   = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(BANK).v $(SRAM_DIR)/verilog/$(LINE_BUFFER).v $(SRAM_CORE)
+SIM_TESTS   = $(BUILD)/tests
+XCHECK_TB   = tests/xcheck/ovf_xcheck_tb.sv
+BIST_TB     = tests/bist/ovf_bist_tb.sv
+
+# An input to drive to X once the checks begin (hgt_first, apb_psel, tap_tms),
+# to see the reset check fail
+XCHECK_X_INPUT ?=
+XCHECK_ARGS     = $(if $(XCHECK_X_INPUT),+x_input=$(XCHECK_X_INPUT))
+
+# A stuck cell in bank o0 of partition s, so FAIL bit 4 * 2 + 2
+BIST_FAULT_INSTANCE ?= u_cam_s u_bank_o0
+BIST_FAULT_EXPECT   ?= 00400
+BIST_FAULT_MODEL     = $(SIM_TESTS)/bist/fault/$(BANK).v
+
+# $(call need_netlists,NAME)
+need_netlists = for netlist in $(TOP_NETLIST) $(CAM_NETLIST); do \
+  [ -f $$netlist ] || { echo "$(1): no netlist $$netlist (make synth-cam synth-top)"; exit 1; }; done
+
+# $(call sim_run,NAME,TOP,SOURCES,MODELS,PLUSARGS,LOG,WORD): one run, which
+# fails with the testbench's reason, or with the simulator's status where the
+# testbench printed no verdict
+sim_run = $(call sim_log,$(1),$(2),$(3),$(4),$(5),$(strip $(6)),$(7))
+sim_log = mkdir -p $(dir $(6)); status=0; \
+  $(call simulate,$(2),$(3),$(4),$(5),$(6)) || status=$$?; \
+  if [ $$status = 124 ]; then echo "$(1): no verdict within $(SIM_TIMEOUT) s, see $(6)"; exit 1; fi; \
+  if grep -q "^$(7) FAIL: " $(6); then echo "$(1): $$(grep -m1 "^$(7) FAIL: " $(6) | cut -d' ' -f3-)"; exit 1; fi; \
+  if [ $$status != 0 ] || ! grep -q "^$(7) PASS: " $(6); then \
+    echo "$(1): the simulator ended with status $$status and no verdict, see $(6)"; exit 1; fi; \
+  echo "$(1): $$(grep -m1 "^$(7) PASS: " $(6) | cut -d' ' -f3-)"
+
+.PHONY: xcheck-rtl xcheck-netlist bist-netlist bist-netlist-fault
+
+xcheck-rtl:
+	@$(call sim_run,$@,ovf_xcheck_tb,$(TOP_RTL) $(XCHECK_TB),$(CELL_MODELS) $(SRAM_MODELS),$(XCHECK_ARGS), \
+	  $(SIM_TESTS)/xcheck/rtl.log,XCHECK)
+
+xcheck-netlist:
+	@$(call need_netlists,$@); \
+	$(call sim_run,$@,ovf_xcheck_tb,$(TOP_NETLIST) $(CAM_NETLIST) $(XCHECK_TB),$(CELL_MODELS) $(SRAM_MODELS), \
+	  $(XCHECK_ARGS),$(SIM_TESTS)/xcheck/netlist.log,XCHECK)
+
+bist-netlist:
+	@$(call need_netlists,$@); \
+	$(call sim_run,$@,ovf_bist_tb,$(TOP_NETLIST) $(CAM_NETLIST) $(BIST_TB),$(CELL_MODELS) $(SRAM_MODELS),, \
+	  $(SIM_TESTS)/bist/netlist.log,BIST)
+
+# The bank's model is replaced by the faulty copy, which must be planted in
+# exactly one macro and must show in FAIL
+bist-netlist-fault:
+	@$(call need_netlists,$@); \
+	python3 tests/bist/plant_fault.py --sram-dir $(SRAM_DIR)/verilog --model $(BANK) \
+	  --instance $(BIST_FAULT_INSTANCE) --out $(BIST_FAULT_MODEL) || exit 1; \
+	$(call sim_run,$@,ovf_bist_tb,$(TOP_NETLIST) $(CAM_NETLIST) $(BIST_TB), \
+	  $(CELL_MODELS) $(BIST_FAULT_MODEL) $(SRAM_DIR)/verilog/$(LINE_BUFFER).v $(SRAM_CORE), \
+	  +expect_fail=$(BIST_FAULT_EXPECT),$(SIM_TESTS)/bist/netlist_fault.log,BIST); \
+	planted=$$(grep -c "^FAULT PLANTED: " $(SIM_TESTS)/bist/netlist_fault.log); \
+	[ $$planted = 1 ] || { echo "$@: fault planted in $$planted macros, expected 1"; exit 1; }
 
 # ==============================================================================
 # Continuous integration and cleaning

@@ -73,3 +73,21 @@ lines, the cause and what followed.
      -
      -
      - 392,707 (23,980 cells)
+   * - `04 partition tree and route <04_partition_tree_and_route.rst>`_
+     - ovf_cam
+     - global route (86.4 um channels)
+     - +0.093
+     - 0
+     - +0.101 (fast)
+     - 630
+     -
+     -
+   * - `04 partition tree and route <04_partition_tree_and_route.rst>`_
+     - ovf_cam
+     - GDS (154.4 um channels)
+     - +0.737
+     - 0
+     - +0.036 (fast)
+     - 8
+     - 0
+     - 28,837 placed cells, 30,878 after tree and repair

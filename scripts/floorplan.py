@@ -23,6 +23,10 @@ PARTITION_CORE_WIDTH = 1000.0
 UTILIZATION = 0.53
 LAYOUT_GROWTH = 0.15
 HALO = 40.0
+# Each bank channel carries the address, data and collar nets of the two
+# banks facing it east on Metal3, the one horizontal layer under the banks'
+# blockage: about 195 nets, which an 86 um channel could not hold (run 04).
+BANK_CHANNEL = 150.0
 PARTITION_CHANNEL = 30.0
 TOP_BAND = 340.0
 CLOCK_PIN_HEIGHT = 40.0
@@ -187,7 +191,7 @@ def partition(args):
     # Bank column on the west edge: e0 over channel A over e1, then o0 over
     # channel B over o1, each pair facing its channel.
     bank = lef[BANK_MASTER]
-    channel = snap(2 * HALO, ROW_HEIGHT, "up")
+    channel = snap(BANK_CHANNEL, ROW_HEIGHT, "up")
     back_gap = 2 * ROW_HEIGHT
     gaps = [channel, back_gap, channel, 0.0]
     column_height = 4 * bank["height"] + sum(gaps)

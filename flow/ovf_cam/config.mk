@@ -57,3 +57,30 @@ export SLEW_MARGIN     = 20
 export CAP_MARGIN      = 20
 export MAX_WIRE_LENGTH = 1500
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_placed.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too. CTS_ARGS replaces the
+# flow's own options, so the cluster size is repeated there, beside the
+# router's bound on skew (CTS_TOOL_ARGS). No distance between buffers is
+# given: at 160 um the trunk from the pin took 26 levels and 2.2 ns, against
+# 13 levels and 1.5 ns without.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_ARGS          = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+export BANK_MACRO        = $(BANK)
+export BANK_CLOCK_BUFFER = sg13g2_buf_8
+export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/bank_clocks.tcl
+
+# Repair after the tree, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_repair.tcl
+export LAYOUT_SDC        = $(SDC_FILE)
+# Before repair the banks' write and BIST inputs miss hold by up to 0.28 ns
+# at the fast corner, so hold is repaired to 0.1 ns beyond the limit.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/groute_checks.tcl
+
+# Fill
+# Fill cells alone, since the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
