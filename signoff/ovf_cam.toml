@@ -3,7 +3,7 @@ include = "signoff/ovf_cam.limits.toml"
 design = "designs/ovf_cam.json"
 
 [files]
-synth = "build/ovf_cam/synth/ovf_cam.v"
+synth = "build/synth/ovf_cam/ovf_cam.v"
 def = "build/ovf_cam/final/ovf_cam.def"
 gds = "build/ovf_cam/final/ovf_cam.gds"
 

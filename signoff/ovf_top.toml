@@ -3,7 +3,7 @@ include = "signoff/ovf_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ovf_top/synth/ovf_top.v"
+synth = "build/synth/ovf_top/ovf_top.v"
 def = "build/ovf_top/final/ovf_top.def"
 gds = "build/ovf_top/final/ovf_top.gds"
 
