@@ -57,3 +57,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# clock-domain crossings of the window protocol
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.completed_gray", "u_ingest.marker_req", "u_ingest.cam_live", "u_window.core_live", "u_window.marker_ack", "u_window.released_gray"]
+reason = "Gray row counts stepping one bit at a time, and the marker and liveness toggles and levels, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.marker_strip", "u_ingest.marker_base"]
+reason = "strip marker held on the camera side until its acknowledge; the core side loads it only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["cam_rst_n", "core_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain that shares the crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["bist_quiesce_q"]
+modes = ["func", "mbist"]
+reason = "the BIST quiesce clears the camera crossing as a reset does: it joins the raw resets at the camera side's reset synchronizer"
