@@ -91,3 +91,12 @@ lines, the cause and what followed.
      - 8
      - 0
      - 28,837 placed cells, 30,878 after tree and repair
+   * - `05 partition sign-off <05_partition_signoff.rst>`_
+     - ovf_cam
+     - sign-off
+     - +0.709
+     - 0
+     - -0.011 (fast)
+     -
+     - 0 (main decks)
+     - same layout as run 04
