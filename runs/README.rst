@@ -94,7 +94,7 @@ lines, the cause and what followed.
    * - `05 partition sign-off <05_partition_signoff.rst>`_
      - ovf_cam
      - sign-off
-     - met
+     - +0.709
      - 0
      - -0.011 (fast)
      -
