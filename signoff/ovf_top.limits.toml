@@ -64,3 +64,8 @@ min = 102.4
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 336
+
+# Outline at RTL freeze: 4715.52 x 2358.72 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 11122600
