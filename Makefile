@@ -29,6 +29,7 @@ CELL_FAST    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 BANK         = RM_IHPSG13_2P_512x32_c2_bm_bist
 LINE_BUFFER  = RM_IHPSG13_2P_256x16_c2_bm_bist
 DONT_USE     = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Sources of a file list, whose paths count from the root or from the list
 list_files = $(wildcard $(foreach f,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(1) 2>/dev/null),$(f) $(dir $(1))$(f)))
@@ -126,6 +127,23 @@ $(CAM)/stamps/equivalence.stamp: $(CAM)/stamps/gplace.stamp $(CAM_SYNTH)/synth.s
 	  export NETLIST_ODB=$(CAM_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(CAM)/equivalence/placed.v; \
 	  $(call layout,flow/scripts/write_netlist.tcl,$(CAM)/equivalence/write_netlist.log); \
 	  $(call prove,ovf_cam,$(CAM_LIST),$(CAM)/equivalence/placed.v,$(CAM_SYNTH)/stages,$(CAM_SLOW),core_clk cam_clk,scan_en=0,scan_out,$(CAM)/equivalence))
+
+# $(call clock_latency,ODB,SDC,DIR,CORNER,LIBS,PARTITION): the core clock's
+# mean arrival at the flops (and at the partitions' clock pins) on sign-off's
+# extraction, in DIR/CORNER.txt
+SIGNOFF_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+clock_latency = export LATENCY_ODB=$(1) LATENCY_SDC=$(2) LATENCY_DIR=$(3) LATENCY_CORNER=$(4) LATENCY_LIBS="$(5)" \
+    LATENCY_PARTITION=$(6) LATENCY_CLOCK=core_clk LATENCY_CUT_OHMS="$(SIGNOFF_CUT_OHMS)" LATENCY_RULES=$(KIT_RCX_RULES); \
+  $(call layout,flow/scripts/clock_latency.tcl,$(3)/$(4).log); \
+  cat $(3)/$(4).txt
+
+# The routed partition's core-clock latency, to which the top's tree is
+# balanced
+$(CAM)/stamps/latency.stamp: $(CAM)/stamps/gds.stamp FORCE
+	$(call stage,$@,$< flow/scripts/clock_latency.tcl $(CAM_SDC) -s "$(SIGNOFF_CUT_OHMS) $(KIT_RCX_RULES)", \
+	  mkdir -p $(CAM)/latency; \
+	  $(call clock_latency,$(CAM_RESULTS)/6_final.odb,$(CAM_SDC),$(CAM)/latency,slow,$(CAM_SLOW),); \
+	  $(call clock_latency,$(CAM_RESULTS)/6_final.odb,$(CAM_SDC),$(CAM)/latency,fast,$(CAM_FAST),))
 
 # Abstract views of the routed partition on its extracted wires, one
 # session a corner
@@ -347,10 +365,9 @@ TOP_LOGS     = $(TOP)/logs/ihp-sg13g2/ovf_top/base
 TOP_FINAL    = $(TOP)/final
 TOP_FAST     = $(CELL_FAST) $(SRAM_DIR)/lib/$(LINE_BUFFER)_fast_1p32V_m55C.lib $(CAM)/abstract/ovf_cam_fast.lib
 
-# The partitions' mean core-clock latency at the slow corner, to which the
-# top's own tree is delayed
-PARTITION_LATENCY = awk '$$1 == "latency_ns" && $$2 == "slow" && $$3 == "core_clk" { print $$7 }' \
-  $(CAM_REPORTS)/figures_route.txt
+# The partitions' mean core-clock latency at a corner, to which the top's
+# own tree is delayed
+partition_latency = $$(awk '$$1 == "registers" && $$2 == "$(1)" { print $$3 }' $(CAM)/latency/$(1).txt)
 TOP_LATE     = $(ORFS_TOP) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 .PHONY: cts-top groute-top route-top eco-top gds-top
@@ -360,13 +377,13 @@ route-top:  $(TOP)/stamps/route.stamp
 eco-top:    $(TOP)/stamps/eco.stamp
 gds-top:    $(TOP)/stamps/gds.stamp
 
-$(TOP)/stamps/cts.stamp: $(TOP)/stamps/place.stamp $(CAM)/stamps/abstract.stamp FORCE
+$(TOP)/stamps/cts.stamp: $(TOP)/stamps/place.stamp $(CAM)/stamps/abstract.stamp $(CAM)/stamps/latency.stamp FORCE
 	$(call stage,$@,$(filter-out FORCE,$^) $(TOP_CONFIG) $(TOP_SDC_ALL) \
 	    $(addprefix flow/scripts/,clock_trunk.tcl cts_repair_top.tcl report_figures.tcl) tools/layout.mk, \
-	  latency=$$($(PARTITION_LATENCY)); \
-	  [ -n "$$latency" ] || { echo "cts-top: no partition latency in $(CAM_REPORTS)/figures_route.txt"; exit 1; }; \
-	  $(TOP_LATE) PARTITION_LATENCY=$$latency do-4_1_cts do-4_cts; \
-	  cat $(TOP_REPORTS)/figures_cts.txt)
+	  slow=$(call partition_latency,slow); fast=$(call partition_latency,fast); \
+	  [ -n "$$slow" ] && [ -n "$$fast" ] || { echo "cts-top: no partition latency in $(CAM)/latency"; exit 1; }; \
+	  $(TOP_LATE) PARTITION_LATENCY_SLOW=$$slow PARTITION_LATENCY_FAST=$$fast do-4_1_cts do-4_cts; \
+	  cat $(TOP_REPORTS)/figures_cts.txt $(TOP_REPORTS)/trunk_balance.txt)
 
 $(TOP)/stamps/groute.stamp: $(TOP)/stamps/cts.stamp FORCE
 	$(call stage,$@,$< $(TOP_CONFIG) $(addprefix flow/scripts/,partition_diodes.tcl groute_checks.tcl report_figures.tcl write_def.tcl congestion_map.py), \
@@ -395,7 +412,6 @@ $(TOP)/stamps/route.stamp: $(TOP)/stamps/groute.stamp FORCE
 # pieces are routed again, up to three rounds. The router's own extraction
 # does not show them. The partition passes sign-off's parasitics check
 # without this step.
-KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 reroute_partial = mkdir -p $(2); \
   for round in 1 2 3 4; do \
     export DEF_ODB=$(1)/5_3_fillcell.odb DEF_FILE=$(2)/partial.def; \
@@ -433,7 +449,42 @@ $(TOP)/stamps/eco.stamp: $(TOP)/stamps/route.stamp FORCE
 	  $(call draw,flow/scripts/save_image.tcl,$(TOP)/image/save_routed.log); \
 	  cat $(TOP_REPORTS)/figures_route.txt)
 
-$(TOP)/stamps/gds.stamp: $(TOP)/stamps/eco.stamp $(CAM)/stamps/gds.stamp FORCE
+# The routed trunk against the allowance that the tree was built with. On
+# sign-off's extraction the imbalance between the top's and the partitions'
+# registers must have moved from the tree's estimate by the allowance, to
+# within TRUNK_ALLOWANCE_TOLERANCE; a stale allowance stops the build here.
+TRUNK_ALLOWANCE_TOLERANCE ?= 0.02
+TRUNK_CHECK = $(TOP)/trunk
+trunk_balance = python3 scripts/trunk_balance.py --estimate $(1) --routed $(TRUNK_CHECK) \
+  --partition $(CAM)/latency --tolerance $(TRUNK_ALLOWANCE_TOLERANCE) $(2)
+
+.PHONY: trunk-top test-trunk-balance
+trunk-top: $(TOP)/stamps/trunk.stamp
+
+$(TOP)/stamps/trunk.stamp: $(TOP)/stamps/eco.stamp $(CAM)/stamps/latency.stamp FORCE
+	$(call stage,$@,$(filter-out FORCE,$^) flow/scripts/clock_latency.tcl scripts/trunk_balance.py \
+	    -s "$(TRUNK_ALLOWANCE_TOLERANCE) $(SIGNOFF_CUT_OHMS) $(KIT_RCX_RULES)", \
+	  mkdir -p $(TRUNK_CHECK); \
+	  $(call clock_latency,$(TOP_RESULTS)/5_route.odb,$(TOP_SDC),$(TRUNK_CHECK),slow,$(TOP_SLOW),ovf_cam); \
+	  $(call clock_latency,$(TOP_RESULTS)/5_route.odb,$(TOP_SDC),$(TRUNK_CHECK),fast,$(TOP_FAST),ovf_cam); \
+	  $(call trunk_balance,$(TOP_REPORTS)/trunk_balance.txt))
+
+# The check on a copy of the tree's record with a wrong allowance, which
+# must stop it
+test-trunk-balance: $(TOP)/stamps/trunk.stamp
+	@set -e; mkdir -p $(BUILD)/tests/trunk; \
+	awk '$$1 == "allowance" { $$3 = sprintf("%.4f", $$3 + 0.1) } { print }' $(TOP_REPORTS)/trunk_balance.txt \
+	  > $(BUILD)/tests/trunk/wrong_allowance.txt; \
+	if $(call trunk_balance,$(BUILD)/tests/trunk/wrong_allowance.txt) > $(BUILD)/tests/trunk/wrong.log; then \
+	  cat $(BUILD)/tests/trunk/wrong.log; echo "test-trunk-balance: passes with the allowance 0.1 ns off"; exit 1; fi; \
+	grep "^TRUNK_BALANCE FAIL: .*is stale" $(BUILD)/tests/trunk/wrong.log; \
+	sed '/^estimate fast/d' $(TOP_REPORTS)/trunk_balance.txt > $(BUILD)/tests/trunk/no_fast.txt; \
+	if $(call trunk_balance,$(BUILD)/tests/trunk/no_fast.txt) > $(BUILD)/tests/trunk/no_fast.log; then \
+	  echo "test-trunk-balance: passes without the fast estimate"; exit 1; fi; \
+	grep "^TRUNK_BALANCE FAIL: " $(BUILD)/tests/trunk/no_fast.log; \
+	echo "test-trunk-balance: both faulty records fail"
+
+$(TOP)/stamps/gds.stamp: $(TOP)/stamps/eco.stamp $(TOP)/stamps/trunk.stamp $(CAM)/stamps/gds.stamp FORCE
 	$(call stage,$@,$(filter-out FORCE,$^), \
 	  $(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
 	  mkdir -p $(TOP_FINAL); \
@@ -575,6 +626,8 @@ include tests/scan/scan.mk
 include checks/layout.mk
 include checks/power.mk
 include checks/timing.mk
+include checks/reports.mk
+include flow/views.mk
 
 # ==============================================================================
 # Sign-off of both levels
@@ -599,6 +652,22 @@ signoff-cam: $(CAM)/stamps/gds.stamp
 
 signoff-top: $(TOP)/stamps/gds.stamp
 	@$(call signoff_run,signoff/ovf_top.toml,$(SIGNOFF_OPTIONS),full_top,PASS)
+
+# The kit's extra DRC rules, which the routine runs and a release leave out
+# above 10,000 cells: the same configuration with extra_rules = true and
+# eight times the tools' time-outs, written under build/ and run on the DRC
+# alone
+EXTRA_PATIENCE ?= 8
+SIGNOFF_EXTRA = $(BUILD)/signoff_cfg
+
+.PHONY: drc-extra-cam drc-extra-top
+drc-extra-cam drc-extra-top: drc-extra-%:
+	@set -e; name=ovf_$*; mkdir -p $(SIGNOFF_EXTRA); \
+	grep -q '^extra_rules = false' signoff/$$name.toml \
+	  || { echo "$@: signoff/$$name.toml has no line 'extra_rules = false'"; exit 1; }; \
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = $(EXTRA_PATIENCE)' \
+	  signoff/$$name.toml > $(SIGNOFF_EXTRA)/$$name.toml; \
+	$(call signoff_run,$(SIGNOFF_EXTRA)/$$name.toml,--only drc,extra_$*,PARTIAL)
 
 signoff: $(TOP)/stamps/gds.stamp
 	@failed=""; \

@@ -704,7 +704,8 @@ class Union:
 
 
 def judge_net(net, rows, layout, library, scale, share, path):
-    """Items (layer, ratio, density, limit, text) of one net, and its unmatched rows."""
+    """Items (layer, ratio, density, limit, text, place) of one net, its unmatched rows and its
+    vias without a row."""
     dbu = layout.dbu
     bucket = round(BUCKET_UM * dbu)
     indexes = defaultdict(lambda: ShapeIndex(bucket))
@@ -739,10 +740,12 @@ def judge_net(net, rows, layout, library, scale, share, path):
             width, number = found
             density = scale * current * 1e3 / (width / dbu)
             limit = limit_of(layer0)
+            label = indexes[layer0].labels[number]
             items.append((layer0, density / limit, density, limit,
                           f"{net} {layer0} ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}), "
-                          f"{current * 1e3:.4f} mA in {width / dbu:.2f} um ({indexes[layer0].labels[number]}), "
-                          f"{where}"))
+                          f"{current * 1e3:.4f} mA in {width / dbu:.2f} um ({label}), "
+                          f"{where}",
+                          ((x0, y0, x1, y1), f"{width / dbu:.2f} um, {label}", where)))
             continue
         if library.cut_between(layer0, layer1) is None:
             raise CheckError(f"{where} joins {layer0} and {layer1}, which no single cut layer joins")
@@ -799,12 +802,113 @@ def judge_net(net, rows, layout, library, scale, share, path):
         density = scale * current_of[group] * 1e3 / cuts
         limit = limit_of(via.cut_layer)
         shared = f", {len(members)} vias" if len(members) > 1 else ""
+        x, y = first["x"] / dbu, first["y"] / dbu
         items.append((via.cut_layer, density / limit, density, limit,
-                      f"{net} {via.cut_layer} at ({first['x'] / dbu:.2f}, {first['y'] / dbu:.2f}), "
+                      f"{net} {via.cut_layer} at ({x:.2f}, {y:.2f}), "
                       f"{current_of[group] * 1e3:.4f} mA in {cuts} cuts ({via.name}{shared}, "
-                      f"{counted(rows_of[group], 'row')} from {path.name}:{first_line[group]})"))
+                      f"{counted(rows_of[group], 'row')} from {path.name}:{first_line[group]})",
+                      ((x, y, x, y), f"{cuts} cuts, {via.name}{shared}", f"{path.name}:{first_line[group]}")))
     idle = len(sites) - sum(len(members) for members in sites_of.values())
     return items, unmatched, idle
+
+
+# Tables for the reports
+
+SOURCE_BOX = re.compile(r'\[list "([^"]+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]')
+
+
+def write_layer_table(path, args, library, nets, results):
+    """Worst item, item count and count above args.near of the limit, for each net and limited layer."""
+    lines = [f"# current_density signoff={args.signoff} scale={args.scale:g} share={args.share:g} near={args.near:g}",
+             "\t".join(("net", "layer", "kind", "unit", "limit", "items", "near", "density", "ratio",
+                        "x0", "y0", "x1", "y1", "shape", "row"))]
+    for net in nets:
+        items = results[net][0]
+        for layer in library.layers:
+            if layer not in library.dc_limit:
+                continue
+            via = library.layer_type.get(layer) == "CUT"
+            limit = library.dc_limit[layer] * args.share
+            own = [item for item in items if item[0] == layer]
+            fields = [net, layer, "via" if via else "wire", "mA/cut" if via else "mA/um", f"{limit:g}",
+                      str(len(own)), str(sum(1 for item in own if item[1] > args.near))]
+            if own:
+                worst = max(own, key=lambda item: item[1])
+                (x0, y0, x1, y1), shape, row = worst[5]
+                fields += [repr(worst[2]), repr(worst[1]), f"{x0:.3f}", f"{y0:.3f}", f"{x1:.3f}", f"{y1:.3f}",
+                           shape, row]
+            else:
+                fields += ["-"] * 8
+            lines.append("\t".join(fields))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_sources(path):
+    """Layer and box, in database units, of each source that the sign-off's solver run was given."""
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    found = [line for line in path.read_text().splitlines() if line.startswith("set ::so::sources ")]
+    if len(found) != 1:
+        raise CheckError(f"{path} has {len(found)} lines 'set ::so::sources', not one")
+    line = found[0]
+    sources = [(match[1], tuple(int(value) for value in match.groups()[1:])) for match in SOURCE_BOX.finditer(line)]
+    if not sources or SOURCE_BOX.sub("", line).split() != ["set", "::so::sources", "[list", "]"]:
+        raise CheckError(f"{path}: the sources are not read: {line[:120]}")
+    return sources
+
+
+def source_currents(rows, sources, dbu, scale):
+    """Current into the grid at each source: the rows from its nodes to nodes outside it.
+    The solver holds every node of a source's layer inside its box at the supply, so these rows
+    all carry current the same way and their magnitudes add up."""
+    nodes = [set() for _ in sources]
+    counts = [0] * len(sources)
+    currents = [0.0] * len(sources)
+
+    def source_of(layer, x, y):
+        point = (round(x * dbu), round(y * dbu))
+        for number, (source_layer, box) in enumerate(sources):
+            if layer == source_layer and contains(box, *point):
+                nodes[number].add(point)
+                return number
+        return None
+
+    for _, layer0, x0, y0, layer1, x1, y1, current in rows:
+        first, second = source_of(layer0, x0, y0), source_of(layer1, x1, y1)
+        if first == second:
+            continue
+        for number in (first, second):
+            if number is not None:
+                counts[number] += 1
+                currents[number] += current * scale
+    return [(layer, box, len(nodes[number]), counts[number], currents[number])
+            for number, (layer, box) in enumerate(sources)]
+
+
+def write_source_table(path, args, nets, rows, dbu):
+    lines = [f"# current_density signoff={args.signoff} scale={args.scale:g}",
+             "\t".join(("net", "source", "layer", "x0", "y0", "x1", "y1", "nodes", "rows", "current_mA"))]
+    for net in nets:
+        sources = read_sources(args.signoff / "ir" / f"{net}.tcl")
+        for number, (layer, box, nodes, count, current) in enumerate(source_currents(rows[net], sources, dbu,
+                                                                                     args.scale), start=1):
+            lines.append("\t".join([net, str(number), layer] + [f"{value / dbu:.3f}" for value in box]
+                                    + [str(nodes), str(count), f"{current * 1e3:.4f}"]))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_tables(args, library, nets, results, rows, dbu):
+    """The tables asked for. They never change the verdict: a table that can't be written is left out
+    with a line on stderr, and whoever reads it finds it missing."""
+    for path, write in ((args.table, lambda: write_layer_table(args.table, args, library, nets, results)),
+                        (args.sources, lambda: write_source_table(args.sources, args, nets, rows, dbu))):
+        if path is None:
+            continue
+        try:
+            path.unlink(missing_ok=True)
+            write()
+        except (CheckError, OSError, ValueError) as error:
+            print(f"current_density: {path} not written: {error}", file=sys.stderr)
 
 
 def main():
@@ -816,6 +920,11 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the workload's current")
     parser.add_argument("--share", type=float, default=0.6, help="share of the LEF's DC limit allowed")
     parser.add_argument("--worst", type=int, default=8, help="worst items listed")
+    parser.add_argument("--table", type=Path, help="write the worst item of each net and layer to this file")
+    parser.add_argument("--near", type=float, default=0.8,
+                        help="share of the limit above which the table counts an item")
+    parser.add_argument("--sources", type=Path,
+                        help="write the current through each source of the solver's run to this file")
     args = parser.parse_args()
     nets = args.net or ["VDD", "VSS"]
 
@@ -839,6 +948,7 @@ def main():
         fail(str(error))
     except (OSError, ValueError, IndexError, KeyError) as error:
         fail(f"stopped on {type(error).__name__}: {error}")
+    write_tables(args, library, nets, results, rows, layout.dbu)
 
     # Worst item of each net and layer
     print(f"Current density at {args.scale:g} times the workload's current, against "
@@ -862,13 +972,13 @@ def main():
             if item[0] not in worst or item[1] > worst[item[0]][1]:
                 worst[item[0]] = item
         for layer in sorted(worst, key=library.layers.index):
-            _, ratio, density, limit, _ = worst[layer]
+            _, ratio, density, limit, _, _ = worst[layer]
             unit = "mA/cut" if library.layer_type.get(layer) == "CUT" else "mA/um"
             print(f"{net:<5} {layer:<10} {counts[layer]:>7} {density:>10.4f} {limit:>8.3f} {unit:<6} {ratio:>6.3f}")
     print()
     all_items.sort(key=lambda item: -item[1])
     print("Worst items (ratio to the limit)")
-    for _, ratio, _, _, text in all_items[:args.worst]:
+    for _, ratio, _, _, text, _ in all_items[:args.worst]:
         print(f"  {ratio:6.3f}  {text}")
 
     over = [item for item in all_items if item[1] > 1.0]

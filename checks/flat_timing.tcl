@@ -154,6 +154,13 @@ foreach {side word} {max setup min hold} {
 }
 close $slack
 
+# Paths across the partitions' pins, for the record
+set boundary [get_pins -of_objects [get_cells $instances]]
+foreach {side word} {max setup min hold} {
+  report_checks -path_delay $side -through $boundary -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -format summary -digits 4 > $out/${word}_boundary.rpt
+}
+
 # Clock arrivals
 # Each flop and macro clock pin of the clock, with the early and late
 # arrival of its rising edge. Clock gates are no sinks of the tree.

@@ -43,10 +43,31 @@ def worst_drop(path, supply, ground):
                                  f"the run was not made at that supply")
             drop = voltage if ground else supply - voltage
             if worst is None or drop > worst[0]:
-                worst = (drop, f"{fields[0]}/{fields[1]} at ({fields[3]}, {fields[4]})", line)
+                worst = (drop, f"{fields[0]}/{fields[1]} at ({fields[3]}, {fields[4]})", line, fields)
     if worst is None:
         raise CheckError(f"{path} has no rows")
     return worst
+
+
+def write_table(path, args, levels, nets, drops, totals, limit):
+    """Each level's worst pin and the sum, for the reports. A table that can't be written is left
+    out with a line on stderr, so that the verdict stays the check's alone."""
+    lines = [f"# ir_drop_sum supply={args.supply:g} scale={args.scale:g} limit_pct={args.limit:g} "
+             f"partition={args.partition} top={args.top}",
+             "\t".join(("net", "level", "drop_mV", "scaled_mV", "limit_mV", "instance", "terminal", "layer",
+                        "x", "y", "row"))]
+    for net, _ in nets:
+        for level, folder in levels:
+            drop, _, line, fields = drops[net, level]
+            row = f"{folder / 'ir' / f'{net}.voltage.csv'}:{line}"
+            lines.append("\t".join([net, level, repr(drop * 1e3), repr(drop * args.scale * 1e3),
+                                    f"{limit * 1e3:.4f}", fields[0], fields[1], fields[2], fields[3], fields[4], row]))
+        lines.append("\t".join([net, "sum", "-", repr(totals[net] * 1e3), f"{limit * 1e3:.4f}"] + ["-"] * 6))
+    try:
+        path.unlink(missing_ok=True)
+        path.write_text("\n".join(lines) + "\n")
+    except OSError as error:
+        print(f"ir_drop_sum: {path} not written: {error}", file=sys.stderr)
 
 
 def main():
@@ -58,6 +79,7 @@ def main():
     parser.add_argument("--limit", type=float, default=2.0, help="allowed drop, in percent of the supply")
     parser.add_argument("--power", default="VDD", help="power net")
     parser.add_argument("--ground", default="VSS", help="ground net")
+    parser.add_argument("--table", type=Path, help="write each level's worst pin and the sum to this file")
     args = parser.parse_args()
 
     levels = (("partition", args.partition), ("top", args.top))
@@ -79,13 +101,15 @@ def main():
     for net, _ in nets:
         total = 0.0
         for level, _ in levels:
-            drop, where, _ = drops[net, level]
+            drop, where, _, _ = drops[net, level]
             total += drop * args.scale
             print(f"{net:<5} {level:<10} {drop * 1e3:>8.3f} {drop * args.scale * 1e3:>10.3f}  {where}")
         totals[net] = total
         print(f"{net:<5} {'sum':<10} {'':>8} {total * 1e3:>10.3f}  limit {limit * 1e3:.3f} mV, "
               f"{total / limit:.3f} of it")
     print()
+    if args.table:
+        write_table(args.table, args, levels, nets, drops, totals, limit)
 
     summary = ", ".join(f"{net} {totals[net] * 1e3:.3f} mV" for net, _ in nets)
     over = [net for net, _ in nets if totals[net] > limit]

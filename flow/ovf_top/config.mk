@@ -71,12 +71,14 @@ export TRUNK_CLEARANCE   = 4
 export TRUNK_LOCAL_NET   = core_clk_local
 export TRUNK_DELAY_CELL  = sg13g2_dlygate4sd1_1
 export TRUNK_FINE_CELL   = sg13g2_buf_1
-# In flat timing on sign-off's parasitics (run 06) the top's registers
-# arrived 0.13 to 0.17 ns before the partitions' at the slow corner and
-# 0.11 to 0.14 ns at the fast one, where the tree's estimate had them even,
-# and the chip's output ports then missed hold by up to 6 ps against the
-# mean arrival of all registers.
-export TRUNK_SIGNOFF_ALLOWANCE = 0.13
+# The top's tree is balanced to the partitions' registers at the fast
+# corner, where hold is thin; the delay cells then leave the top's registers
+# late at the slow one. The tree's estimate of the trunk runs early against
+# sign-off's extraction, and repair after the tree moves it too, by the
+# allowance that the routed trunk's check (trunk.stamp) measures.
+export TRUNK_BALANCE_CORNER    = fast
+export TRUNK_SIGNOFF_ALLOWANCE = 0.08
+export TRUNK_FINE_STEP         = 0.025
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE  = 8
 export CTS_ARGS          = -sink_clustering_size $(CTS_CLUSTER_SIZE) \

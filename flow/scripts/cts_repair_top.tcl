@@ -1,16 +1,23 @@
 # Repair after the top's trees
 
 # The top's tree behind the trunk's tap is delayed until its registers'
-# mean arrival at the slow corner equals that of the partitions' registers,
-# which is the arrival at the partition pins plus the partitions' own mean
-# latency (PARTITION_LATENCY, from the routed partition's figures). The
-# trunk's long wires come out slower on sign-off's extraction than on the
-# estimate here, so the target is later by TRUNK_SIGNOFF_ALLOWANCE.
+# mean arrival at TRUNK_BALANCE_CORNER equals that of the partitions'
+# registers, which is the arrival at the partition pins plus the
+# partitions' own mean latency (PARTITION_LATENCY_SLOW and _FAST, from the
+# routed partition on sign-off's extraction). We balance at the fast corner,
+# where hold is thin. The delay cells scale more from fast to slow than the
+# partitions' trees, so the top's registers then come late at the slow
+# corner, where setup across the boundary has room. The trunk's long wires
+# come out slower on sign-off's extraction than on the estimate here, so the
+# target is later by TRUNK_SIGNOFF_ALLOWANCE, which the routed trunk checks.
 set block [ord::get_db_block]
 estimate_parasitics -placement
+set ::balance $::env(TRUNK_BALANCE_CORNER)
+set latency(slow) $::env(PARTITION_LATENCY_SLOW)
+set latency(fast) $::env(PARTITION_LATENCY_FAST)
 
-proc rise_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+proc rise_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
@@ -19,14 +26,18 @@ proc rise_arrival {pin} {
 
 set registers {}
 foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
-  if {![get_property [$pin instance] is_macro]} {
-    lappend registers $pin
-  }
+  set cell [$pin instance]
+  if {[get_property $cell is_macro]} continue
+  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+  lappend registers $pin
 }
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::balance
+  }
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [rise_arrival $pin]}]
+    set sum [expr {$sum + [rise_arrival $pin $corner]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -37,7 +48,7 @@ foreach inst [$block getInsts] {
     lappend partition_pins [get_pins [$inst getName]/core_clk]
   }
 }
-set target [expr {[mean_arrival $partition_pins] + $::env(PARTITION_LATENCY) + $::env(TRUNK_SIGNOFF_ALLOWANCE)}]
+set target [expr {[mean_arrival $partition_pins] + $latency($::balance) + $::env(TRUNK_SIGNOFF_ALLOWANCE)}]
 
 # Delay cells go ahead of the tap, which keeps driving the tree, coarse
 # ones first. A cell that overshoots the target by more than half a fine
@@ -47,7 +58,7 @@ set tap_input [$tap findITerm A]
 set masters(coarse) [[ord::get_db] findMaster $::env(TRUNK_DELAY_CELL)]
 set masters(fine) [[ord::get_db] findMaster $::env(TRUNK_FINE_CELL)]
 set kinds {coarse fine}
-set fine_step 0.05
+set fine_step $::env(TRUNK_FINE_STEP)
 set mean [mean_arrival $registers]
 set count 0
 for {set tries 0} {$tries < 60 && [llength $kinds] > 0} {incr tries} {
@@ -91,8 +102,18 @@ for {set tries 0} {$tries < 60 && [llength $kinds] > 0} {incr tries} {
   $feed setDoNotTouch $feed_held
   $tap setDoNotTouch 1
 }
-utl::info FLW 943 [format "Clock trunk: %d delay cells; top registers' mean arrival %.3f ns against %.3f ns (slow)." \
-  $count $mean $target]
+utl::info FLW 943 [format "Clock trunk: %d delay cells; top registers' mean arrival %.3f ns against %.3f ns (%s)." \
+  $count $mean $target $::balance]
+
+# The estimate's balance at both corners, which the routed trunk is held to
+set record [open $::env(REPORTS_DIR)/trunk_balance.txt w]
+puts $record [format "allowance %s %.4f" $::balance $::env(TRUNK_SIGNOFF_ALLOWANCE)]
+foreach corner {slow fast} {
+  set top [mean_arrival $registers $corner]
+  set partitions [expr {[mean_arrival $partition_pins $corner] + $latency($corner)}]
+  puts $record [format "estimate %s top %.4f partitions %.4f imbalance %.4f" $corner $top $partitions [expr {$top - $partitions}]]
+}
+close $record
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, which the constraints
