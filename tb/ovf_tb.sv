@@ -16,6 +16,7 @@ module ovf_tb;
   string   test = "";
   int      seed = 1;
   longint  cycle = 0;
+  bit      core_clock_held = 1'b0;
   realtime watchdog_ns = 2.0e6;
 
   // clocks and resets
@@ -209,7 +210,10 @@ module ovf_tb;
     end
 
     fork
-      forever #(core_clock_ns / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_clock_ns / 2.0);
+        if (!core_clock_held) core_clk = ~core_clk;
+      end
       begin #(camera_phase[0]); forever #(camera_period[0] / 2.0) cam_clk[0] = ~cam_clk[0]; end
       begin #(camera_phase[1]); forever #(camera_period[1] / 2.0) cam_clk[1] = ~cam_clk[1]; end
       begin #(camera_phase[2]); forever #(camera_period[2] / 2.0) cam_clk[2] = ~cam_clk[2]; end
@@ -324,6 +328,16 @@ module ovf_tb;
     @(posedge core_clk);
     core_clock_ns = ns;
   endtask
+
+  // The core clock stops low at its next falling edge and restarts on the same grid
+  task automatic hold_core_clock(input bit held);
+    if (held) @(negedge core_clk);
+    core_clock_held = held;
+  endtask
+
+  function automatic bit core_clock_nominal();
+    return !core_clock_held && core_clock_ns <= period_ns;
+  endfunction
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);

@@ -18,6 +18,14 @@ module ovf_tb_camera
   localparam int RESET_GARBAGE = 3;
   localparam int LIVE_CYCLES = 12;
 
+  // The earliest cam_ready after a reset. The core side's copy of the reset
+  // is released at the second core edge after the later of the camera and
+  // core resets rises, the camera side's live report crosses two core flops
+  // and the core side's report is registered, at the fifth edge at the
+  // earliest. That report crosses two camera flops into the ready register.
+  localparam int LIVE_CORE_EDGES = 5;
+  localparam int LIVE_CAMERA_EDGES = 3;
+
   camera_strip_t queue [$];
   camera_strip_t current;
   bit      active = 1'b0;
@@ -34,6 +42,11 @@ module ovf_tb_camera
   int      abandon_garbage = 0;
   int      next_delay = 0;
   int      live_edges = -1;
+  bit      rise_armed = 1'b0;
+  int      core_edges = 0;
+  realtime core_live_at = 0.0;
+  int      camera_edges = 0;
+  bit      must_take = 1'b0;
 
   // first handshake after a BIST start, for the BIST window check
   bit      watch = 1'b0;
@@ -66,21 +79,49 @@ module ovf_tb_camera
     return !active && queue.size() == 0 && garbage == 0;
   endfunction
 
+  // core edges since the later of the two resets rose
+  always @(posedge ovf_tb.core_clk) begin
+    if (!rst_n || !ovf_tb.core_rst_n) begin
+      core_edges = 0;
+    end else if (core_edges < LIVE_CORE_EDGES) begin
+      core_edges++;
+      if (core_edges == LIVE_CORE_EDGES) core_live_at = $realtime;
+    end
+  end
+
   always @(posedge clk) begin
     bit handshake;
     handshake = valid && ready;
 
     if (checking && !rst_n && ready)
       bench_fail($sformatf("cam_%s_ready high during cam_%s_rst_n", camera_name[INDEX], camera_name[INDEX]));
+    if (must_take && valid && !ready)
+      bench_fail($sformatf("cam_%s_ready low while discard beats are presented", camera_name[INDEX]));
 
-    // after its own or the core reset the link takes a presented beat within 12 cycles
+    // After its own or the core reset the link takes a presented beat within
+    // 12 cycles at the specification's clock periods, and its ready does not
+    // rise before the live reports can have crossed. The ready seen here was
+    // set at the previous edge.
     if (!rst_n || !ovf_tb.core_rst_n) begin
       live_edges = 0;
-    end else if (live_edges >= 0) begin
-      if (handshake) live_edges = -1;
-      else if (valid) live_edges++;
-      if (checking && !watch && live_edges > LIVE_CYCLES + 1)
-        bench_fail($sformatf("cam_%s_ready still low %0d cycles after the reset", camera_name[INDEX], LIVE_CYCLES));
+      rise_armed = checking;
+      camera_edges = 0;
+    end else begin
+      if (live_edges >= 0) begin
+        if (handshake) live_edges = -1;
+        else if (valid) live_edges++;
+        if (checking && !watch && ovf_tb.core_clock_nominal() && live_edges > LIVE_CYCLES + 1)
+          bench_fail($sformatf("cam_%s_ready still low %0d cycles after the reset", camera_name[INDEX], LIVE_CYCLES));
+      end
+      if (rise_armed) begin
+        if (ready) begin
+          rise_armed = 1'b0;
+          if (camera_edges < LIVE_CAMERA_EDGES)
+            bench_fail($sformatf("cam_%s_ready rose %0d camera edges after core edge %0d of the reset release, %0d at the earliest",
+                                 camera_name[INDEX], camera_edges, LIVE_CORE_EDGES, LIVE_CAMERA_EDGES));
+        end
+        if (core_edges == LIVE_CORE_EDGES && $realtime > core_live_at) camera_edges++;
+      end
     end
 
     if (random_traffic) begin

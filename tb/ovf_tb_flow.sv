@@ -6,9 +6,10 @@ module ovf_tb_flow
 ();
 
   // settings of the commit and strips runs
-  localparam real SLOW_CORE    = 3.0;
-  localparam int  SURPLUS_ROWS = 20;
-  localparam int  SLOW_IDLE    = 300;
+  localparam real SLOW_CORE     = 3.0;
+  localparam int  SURPLUS_ROWS  = 20;
+  localparam int  SLOW_IDLE     = 300;
+  localparam int  DISCARD_BEATS = 17 * BEATS;
 
   // Two textured strips back to back at the line rate
   task automatic run_workload();
@@ -57,6 +58,7 @@ module ovf_tb_flow
     // clock at a third of its rate, where each access takes several APB
     // cycles on the core side.
     ovf_tb.set_core_clock(SLOW_CORE * ovf_tb.period_ns);
+    restart_cameras();
     for (int i = 0; i < count - 1; i++) begin
       word = ovf_tb.u_cases.setting[CASE_COMMIT_A][i];
       ovf_tb.apb_expect(word[43:32], readback_value(word[43:32], word[31:0]));
@@ -104,6 +106,44 @@ module ovf_tb_flow
     ovf_tb.wait_idle();
     ovf_tb.check_lost();
   endtask
+
+  // Every camera reset on the slow core clock and released just after a core
+  // edge, so that the core side's reset synchronizer comes out last and sets
+  // the earliest cam_ready. Then 17 rows of discard beats with the core clock
+  // stopped. Discarding needs nothing from the core side, so every beat must
+  // be taken at once although 16 rows would fill the window.
+  task automatic restart_cameras();
+    realtime deadline;
+    @(posedge ovf_tb.core_clk);
+    #1.0;
+    for (int c = 0; c < 4; c++) ovf_tb.u_check.camera_reset(c, $realtime);
+    ovf_tb.cam_rst_n = 4'h0;
+    #(7 * ovf_tb.core_clock_ns);
+    ovf_tb.cam_rst_n = 4'hF;
+
+    deadline = $realtime + 20.0 * ovf_tb.core_clock_ns;
+    while (ovf_tb.u_cam_n.live_edges >= 0 || ovf_tb.u_cam_e.live_edges >= 0 ||
+           ovf_tb.u_cam_s.live_edges >= 0 || ovf_tb.u_cam_w.live_edges >= 0) begin
+      @(posedge ovf_tb.cam_clk[0]);
+      if ($realtime > deadline) bench_fail("a camera took no beat after its reset on the slow core clock");
+    end
+
+    ovf_tb.hold_core_clock(1'b1);
+    ovf_tb.abandon_cameras(4'hF, DISCARD_BEATS);
+    set_must_take(1'b1);
+    repeat (DISCARD_BEATS + 8) @(posedge ovf_tb.cam_clk[0]);
+    if (!ovf_tb.u_cam_n.idle() || !ovf_tb.u_cam_e.idle() || !ovf_tb.u_cam_s.idle() || !ovf_tb.u_cam_w.idle())
+      bench_fail($sformatf("the cameras did not take %0d discard beats with the core clock stopped", DISCARD_BEATS));
+    set_must_take(1'b0);
+    ovf_tb.hold_core_clock(1'b0);
+  endtask
+
+  function automatic void set_must_take(input bit value);
+    ovf_tb.u_cam_n.must_take = value;
+    ovf_tb.u_cam_e.must_take = value;
+    ovf_tb.u_cam_s.must_take = value;
+    ovf_tb.u_cam_w.must_take = value;
+  endfunction
 
   // Disabled cameras carry weight 0 and are not waited for
   task automatic run_disable();
