@@ -78,3 +78,53 @@ test-power-checks:
 	$(call power_fails,missing_current,$$folder/current_density.log,$$status,VSS.current.csv is missing); \
 	status=0; $(call ir_drop_sum,$$source,$$folder) > $$folder/ir_drop_sum.log 2>&1 || status=$$?; \
 	$(call power_fails,missing_top,$$folder/ir_drop_sum.log,$$status,VSS.voltage.csv is missing)
+
+# Sign-off's power and drop on the workload as committed, and on the workload
+# with unsmoothed noise as its camera images. The top counts each partition
+# at the power of the partition's run beside it, because sign-off would
+# otherwise take the last whole run of the partition, whatever cases that
+# run had.
+POWER_RUN_CHECKS  = power,ir
+POWER_RUN_CONFIGS = $(BUILD)/signoff_cfg
+
+# $(call power_run,ROOT,CONFIG,OUT): a partial sign-off run of
+# POWER_RUN_CHECKS started in ROOT, written to $(BUILD)/signoff/OUT
+power_run = out=$(abspath $(BUILD))/signoff/$(3); rm -f $$out/report.json; status=0; \
+  (cd $(1) && signoff run $(2) -j $(THREADS) --only $(POWER_RUN_CHECKS) --out $$out) || status=$$?; \
+  python3 scripts/verdict.py $$out/report.json --verdict PARTIAL && [ $$status = 0 ]
+
+# $(call top_config,PARTITION_OUT,NAME): signoff/ovf_top.toml with each
+# partition at the power of that partition run, as $(POWER_RUN_CONFIGS)/NAME.toml
+top_config = mkdir -p $(POWER_RUN_CONFIGS); \
+  grep -q '^\[power\]$$' signoff/ovf_top.toml || { echo "$@: signoff/ovf_top.toml has no [power] table"; exit 1; }; \
+  power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+    $(BUILD)/signoff/$(1)/report.json) || { echo "$@: no partition power in $(BUILD)/signoff/$(1)"; exit 1; }; \
+  sed "/^\[power\]$$/a macro_mw.ovf_cam = $$power" signoff/ovf_top.toml > $(POWER_RUN_CONFIGS)/$(2).toml; \
+  echo "$@: each ovf_cam at $$power mW ($(BUILD)/signoff/$(1))"
+
+.PHONY: power-workload-cam power-workload-top
+power-workload-cam:
+	@$(call power_run,.,signoff/ovf_cam.toml,workload_cam)
+
+power-workload-top:
+	@set -e; $(call top_config,workload_cam,ovf_top_workload); \
+	$(call power_run,.,$(POWER_RUN_CONFIGS)/ovf_top_workload.toml,workload_top)
+
+# The bench reads tests/cases from the folder that sign-off runs in, so the
+# noise runs start in a copy of the checkout under build/ that links every
+# entry back to it, tests/cases aside, which holds the noise cases.
+NOISE_ROOT = $(BUILD)/signoff_cfg/noise
+
+.PHONY: noise-root power-noise-cam power-noise-top
+noise-root:
+	@set -e; mkdir -p $(NOISE_ROOT)/tests; \
+	for entry in $(filter-out tests,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(NOISE_ROOT)/$$entry; done; \
+	for entry in $(filter-out tests/cases,$(wildcard tests/*)); do ln -sfn $(CURDIR)/$$entry $(NOISE_ROOT)/$$entry; done; \
+	python3 model/gen_cases.py --workload-images noise --out $(NOISE_ROOT)/tests/cases
+
+power-noise-cam: noise-root
+	@$(call power_run,$(NOISE_ROOT),signoff/ovf_cam.toml,noise_cam)
+
+power-noise-top: noise-root
+	@set -e; $(call top_config,noise_cam,ovf_top_noise); \
+	$(call power_run,$(NOISE_ROOT),$(abspath $(POWER_RUN_CONFIGS))/ovf_top_noise.toml,noise_top)

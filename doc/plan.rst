@@ -580,6 +580,22 @@ toward the east end. The top routes Metal1 to Metal5, with TopMetal1 and
 TopMetal2 for power. Supply enters at six TopMetal2 taps per rail, three on
 the north and three on the south edge.
 
+Sign-off takes the activity for power, static drop and current density from
+the testbench's workload run, in which all four cameras stream flat out and
+the height source runs at the line rate over the two strips of one 48-row
+board (workload_a and workload_b). We make the heights a smooth surface (noise
+box-blurred three times with a radius of 16 pixels, spanning 3400 LSB) plus a
+finer texture (radius 2, spanning 1300 LSB) around 32000, so that the normal
+and the facing weights change from pixel to pixel while almost every footprint
+stays inside the camera window. Heights spread over the full range would move
+footprints out of the window and leave samples invalid. The camera images are
+unsmoothed 16-bit noise rescaled to 1500 to 64000, so the camera data toggles
+about half its bits from beat to beat, far more than in a real image. We first
+used lightly smoothed images (a fine and a medium blurred field, mixed and
+rescaled to the same range), and on the run 06 layouts the noise drew 0.35%
+more power in the partition and 0.33% more at the top, so the workload now
+takes the noise.
+
 Test
 ----
 

@@ -161,7 +161,10 @@ def board_heights(rng, rows):
             for srow, trow in zip(surface, texture)]
 
 
-def camera_image(rng, rows):
+def camera_image(rng, rows, smooth=True):
+    if not smooth:
+        noise = [[rng.getrandbits(16) for _ in range(WIDTH)] for _ in range(rows)]
+        return rescale(noise, 1500, 64000)
     fine = smooth_field(rng, rows, WIDTH, 1, 2)
     medium = smooth_field(rng, rows, WIDTH, 4, 3)
     mixed = [[3 * a + 2 * b for a, b in zip(arow, brow)] for arow, brow in zip(fine, medium)]
@@ -179,10 +182,10 @@ class Board:
         return heights, images
 
 
-def make_board(seed, rows):
+def make_board(seed, rows, smooth=True):
     rng = random.Random(seed)
     heights = board_heights(rng, rows)
-    images = [camera_image(rng, rows + EXTRA_ROWS) for _ in model.CAMERAS]
+    images = [camera_image(rng, rows + EXTRA_ROWS, smooth) for _ in model.CAMERAS]
     return Board(heights, images)
 
 
@@ -393,8 +396,14 @@ class Case:
     purpose: str
 
 
-def build_cases():
-    workload = make_board(0x4F5601, 48)
+# Camera images of the workload. Unsmoothed noise drew more power than the
+# smoothed fields of the other boards, so it is the default.
+WORKLOAD_IMAGES = ("noise", "smooth")
+WORKLOAD_DEFAULT = "noise"
+
+
+def build_cases(workload_images=WORKLOAD_DEFAULT):
+    workload = make_board(0x4F5601, 48, smooth=workload_images == "smooth")
     odd = make_board(0x4F5602, 8)
     edges = make_board(0x4F5603, EDGE_ROWS)
     commit = make_board(0x4F5604, 8)
@@ -407,8 +416,9 @@ def build_cases():
     cases = []
 
     heights, images = workload.strip(0, 24)
+    board = "textured board" if workload_images == "smooth" else "textured board, noise images"
     cases.append(Case("workload_a", 0, heights, images, realistic, NORM_S,
-                      "textured board, first of two back-to-back strips"))
+                      f"{board}, first of two back-to-back strips"))
     heights, images = workload.strip(24, 24)
     cases.append(Case("workload_b", 1, heights, images, realistic, NORM_S,
                       "the same board continued"))
@@ -605,8 +615,8 @@ def readme(cases, statistics):
     return "\n".join(lines) + "\n"
 
 
-def build_all():
-    cases = build_cases()
+def build_all(workload_images=WORKLOAD_DEFAULT):
+    cases = build_cases(workload_images)
     outputs = {}
     statistics = {}
     for case in cases:
@@ -628,9 +638,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="output folder")
     parser.add_argument("--stats", action="store_true", help="print case statistics")
+    parser.add_argument("--workload-images", choices=WORKLOAD_IMAGES, default=WORKLOAD_DEFAULT,
+                        help="camera images of the workload cases")
     args = parser.parse_args()
 
-    outputs, statistics = build_all()
+    outputs, statistics = build_all(args.workload_images)
     for name, text in outputs.items():
         path = args.out / name
         path.parent.mkdir(parents=True, exist_ok=True)
