@@ -645,7 +645,8 @@ SIGNOFF_STEPS  = signoff-cam signoff-top \
 .PHONY: signoff signoff-cam signoff-top
 # RECORD=1 writes the run's main figures into runs/signoff.csv, to be
 # committed; later runs must lie within 2% of them.
-SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record)
+# RELEASE=1 runs both with the release bars, where nothing may be open.
+SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 signoff-cam: $(CAM)/stamps/gds.stamp
 	@$(call signoff_run,signoff/ovf_cam.toml,$(SIGNOFF_OPTIONS),full_cam,PASS)
@@ -677,6 +678,16 @@ signoff: $(TOP)/stamps/gds.stamp
 	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The release: both levels signed off with the release bars and every own
+# check, then the hand-off views and the grid report at peak load
+.PHONY: release
+release:
+	@set -e; start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff RELEASE=1; \
+	$(MAKE) --no-print-directory views; \
+	$(MAKE) --no-print-directory ir-em-report; \
+	echo "release: signed off, views and grid report written in $$(( $$(date +%s) - start )) s"
 
 # ==============================================================================
 # Continuous integration and cleaning
