@@ -8,8 +8,9 @@ def = "build/ovf_cam/final/ovf_cam.def"
 gds = "build/ovf_cam/final/ovf_cam.gds"
 
 # The extra rules of the kit's DRC deck are left out, as a release run
-# leaves them out above 10,000 cells: on the partition they ran for over an
-# hour, and their four parts that finished found nothing (run 06)
+# leaves them out above 10,000 cells. Run alone (make drc-extra-cam) they
+# took 80 minutes on this layout and found nothing in any of their 862
+# rules (run 07).
 [decks]
 extra_rules = false
 

@@ -8,8 +8,9 @@ def = "build/ovf_top/final/ovf_top.def"
 gds = "build/ovf_top/final/ovf_top.gds"
 
 # The extra rules of the kit's DRC deck are left out, as a release run
-# leaves them out above 10,000 cells: on the partition they ran for over an
-# hour, and their four parts that finished found nothing (run 06)
+# leaves them out above 10,000 cells. Run alone (make drc-extra-top) on the
+# layout of run 06, four of their six parts found nothing, and the two
+# that hold the latch-up rules had not ended after several hours (run 07).
 [decks]
 extra_rules = false
 
