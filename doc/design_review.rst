@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a
 failing case. A second review of the plan followed, whose cases are S1 to S3.
 The specification that came out of both, with strip numbers and the window
-protocol's model, was reviewed again in the same way (T1 to T13).
+protocol's model, was reviewed again in the same way (T1 to T13). The
+signed-off layouts of run 06 and the hand-off were reviewed in turn (C1 to
+C7).
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -219,3 +221,38 @@ plusargs (tb/README.rst describes them).
      - minor
      - A camera whose crossing is in reset or not live reports win_ahead, so the start does not wait for it.
      - ``test=resets``
+   * - C1
+     - Flat hold at the fast corner read +0.037 ns on the top's fused outputs, where the top alone read +0.108 ns. The top's registers arrived 75 ps before the partitions' at the fast corner, since the tree was balanced at the slow corner with a fixed allowance and the partition's latency from the flow's extraction.
+     - moderate
+     - The top's tree is balanced at the fast corner against the partition's latency on sign-off's extraction, and the routed trunk is measured again before the GDS, so that a stale allowance stops the build. Flat hold is now +0.086 ns.
+     - ``trunk.stamp`` and ``make test-trunk-balance``, flat timing in ``make signoff`` (run 07)
+   * - C2
+     - The kit's extra DRC rules had never run to the end on either level, so a rule outside the main decks could stand broken.
+     - moderate
+     - Run alone with a longer patience. The partition is clean in all 862 rules. On the top four of six parts are clean and the two that hold the latch-up rules had not ended, which stays open.
+     - ``make drc-extra-cam``, ``make drc-extra-top`` (run 07)
+   * - C3
+     - The reliability sign-off (current density 0.811 of the derated limit at the top) rested on the claim that the workload is the peak, while its camera images were smoothed.
+     - moderate
+     - Unsmoothed noise was measured and drew 0.35% (partition) and 0.33% (top) more, so the workload now takes it. The plan says how the workload is made.
+     - ``make power-noise-cam``, ``make power-noise-top`` (run 07)
+   * - C4
+     - On the new workload the top's worst current density read 0.753 where run 06 read 0.811, although the current at the old worst point rose by 8%. The figure follows how the drop solver splits the wire at a pin.
+     - minor
+     - None in the check. Both figures stand in the run record, and the README gives the higher one as the worst seen.
+     - ``make current-density-top`` (run 07)
+   * - C5
+     - Chip integration had only the partition's LEF and Liberty, and no netlist, SPEF or SDC of either level.
+     - moderate
+     - ``make views`` writes every view of both levels from the signed-off databases and reads them back in fresh sessions. doc/integration.rst says how to place and connect the block.
+     - ``make views``, ``make test-views`` (release run)
+   * - C6
+     - The IR and EM figures existed only as check verdicts, without places, layers or tap currents.
+     - minor
+     - ``make ir-em-report`` tabulates them from sign-off's ir output and the project's checks.
+     - ``make ir-em-report`` (release run)
+   * - C7
+     - Eight mutants survived the latest mutant runs of the two levels.
+     - minor
+     - Two get tests that now catch them. The other six are shown equivalent in tb/README.rst.
+     - ``signoff run --only mutants`` at both levels (release run)

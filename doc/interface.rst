@@ -74,7 +74,7 @@ port               dir  width  meaning
 =================  ===  =====  ==================================================
 
 Test and clocks (south edge; ``core_clk`` and ``core_rst_n`` on the west edge
-within 100 um of the southwest corner)
+within 200 um of the southwest corner)
 
 =================  ===  =====  ==================================================
 port               dir  width  meaning

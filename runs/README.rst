@@ -118,3 +118,21 @@ lines, the cause and what followed.
      - 0
      - 0
      - 416,910 (26,211 cells)
+   * - `07 closure and release <07_closure_and_release.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.705
+     - 0
+     - +0.094 (fast)
+     - 8
+     - 0
+     - 530,003 (31,246 cells)
+   * - `07 closure and release <07_closure_and_release.rst>`_
+     - ovf_top
+     - release sign-off
+     - +0.243
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 413,698 (26,011 cells)

@@ -1,0 +1,706 @@
+Jonquil-OVF integration
+=======================
+
+``ovf_top`` is delivered to the chip as one hard block of class ``BLOCK``.
+It holds the four camera partitions (``u_cam_n``, ``u_cam_e``, ``u_cam_s``,
+``u_cam_w``, west to east) in a row along its north edge, and the top's own
+logic with its two line buffers in a band along the south edge. This
+document gives what the chip team needs to place it, connect it, time it and
+test it. Ports and registers are described in the Jonquil-OVF interface
+document, and their behaviour in the Jonquil-OVF specification.
+
+Unless stated otherwise, every figure comes from the release run of
+commit 5fff47b (runs/07_closure_and_release.rst). Figures marked run 06 come
+from the layout before it (runs/06_first_full_pass.rst), whose outline,
+pins, power grid and partition are those of the release, and whose top
+differs only in the core clock's tree and the hold repair. Positions are in um
+from the block's lower-left corner, and pin positions are the centres of
+the pin shapes in that layout's DEF. The LEF of the views
+(``build/views/ovf_top/ovf_top.lef``) is the exact reference for every pin
+and obstruction.
+
+Outline and placement
+---------------------
+
+The outline is 4715.52 x 2358.72 um (11,122,591 um2, ``die_area_um2`` of
+the release sign-off), with the origin of the LEF and GDS at its lower-left
+corner. The block was built and signed off in R0 (N), with the partitions
+to the north, and no other orientation was checked, so it must be placed in
+R0.
+
+Every signal pin lies on the block's routing grid, which has its Metal1 to
+Metal5 tracks at multiples of 0.48 um in x and 0.42 um in y from the
+origin. The chip should place the origin on a point of its own grid with
+the same pitches, so that its routes meet every pin on a track.
+
+Inside the outline the block keeps its standard-cell rows 17.76 um from the
+west and east edges and 18.9 um from the south and north edges. The
+partitions sit at y = 343.98 um and x = 17.76, 1195.20, 2372.64 and
+3550.08 um, each 1147.68 x 1980.72 um, with channels of 29.76 um between
+them.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 1 um into the block from its edge.
+The north and south pins are on Metal2 at a pitch of 1.92 um, and the west
+and east pins on Metal3. Buses run in bit order, bit 0 first, from west to
+east on the north and south edges and from south to north on the west and
+east edges. The pins of each group follow one another in the order given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - edge
+     - layer
+     - group, in order
+     - span (pin centres)
+   * - north
+     - Metal2
+     - ``cam_n_clk``, ``cam_n_data[0:63]``, ``cam_n_first``,
+       ``cam_n_ready``, ``cam_n_rst_n``, ``cam_n_strip[0:1]``,
+       ``cam_n_valid``
+     - x = 867.36 to 1001.76
+   * - north
+     - Metal2
+     - the same for camera e
+     - x = 2044.80 to 2179.20
+   * - north
+     - Metal2
+     - the same for camera s
+     - x = 3222.24 to 3356.64
+   * - north
+     - Metal2
+     - the same for camera w
+     - x = 4399.68 to 4534.08
+   * - south
+     - Metal2
+     - ``apb_paddr[0:11]``, ``apb_pclk``, ``apb_penable``,
+       ``apb_prdata[0:31]``, ``apb_pready``, ``apb_presetn``,
+       ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0:31]``,
+       ``apb_pwrite``
+     - x = 2216.64 to 2374.08
+   * - south
+     - Metal2
+     - ``scan_en``, ``scan_in[0:28]``, ``scan_out[0:28]``, ``tap_tck``,
+       ``tap_tdi``, ``tap_tdo``, ``tap_tms``, ``tap_trst_n``,
+       ``test_mode``
+     - x = 2376.00 to 2498.88
+   * - west
+     - Metal3
+     - ``core_clk`` (0.4 um wide), ``core_rst_n``, ``hgt_data[0:15]``,
+       ``hgt_last``, ``hgt_strip[0:1]``, ``hgt_valid``, ``hgt_first``,
+       ``hgt_ready``
+     - y = 163.80 to 194.88
+   * - east
+     - Metal3
+     - ``fus_first``, ``fus_intensity[0:15]``, ``fus_last``,
+       ``fus_valid``, ``fus_weight[0:15]``
+     - y = 160.02 to 202.86, pitch 1.26
+
+The west pins are on the 0.42 um grid but not evenly spaced (``hgt_data``
+alternates steps of 1.68 and 0.84 um), so take their places from the LEF.
+The block has 491 signal pins and the two supply pins.
+
+Supply
+------
+
+The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters at
+six TopMetal2 taps, three on the north edge and three on the south edge at
+about a sixth, a half and five sixths of the width. Each tap is a pin shape
+on the block's TopMetal2 grid that reaches the die edge. The middle taps
+are the 20 um straps in the channel between ``u_cam_e`` and ``u_cam_s``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 28 28
+
+   * - rail
+     - x centre (um)
+     - width (um)
+     - north pin, y (um)
+     - south pin, y (um)
+   * - VDD
+     - 772.62
+     - 10
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+   * - VDD
+     - 2373.64
+     - 20
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+   * - VDD
+     - 3926.94
+     - 10
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+   * - VSS
+     - 810.42
+     - 10
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+   * - VSS
+     - 2341.88
+     - 20
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+   * - VSS
+     - 3964.74
+     - 10
+     - 2350.77 to 2358.72
+     - 0 to 15.00
+
+The positions are those of ``[power]`` in signoff/ovf_top.toml, and the
+shapes are the VDD and VSS pins of the DEF.
+
+All twelve taps must be connected, each by TopMetal2 from outside the
+outline and no wider than the tap, because the block's drop was computed
+with an ideal source at every one of them. Along the north edge the block's
+TopMetal2 is a VDD bar 7.95 um high across the whole width, broken only
+around the VSS taps. Along the south edge the lowest TopMetal2 stripe is
+VSS, 15 um high, broken only around the VDD taps. Chip TopMetal2 of the
+other rail that runs along either edge must therefore keep 5 um from it
+(TM2.bR, for wires over 5 um wide on a run of more than 50 um).
+
+With those ideal sources, the release sign-off measured a static drop of
+0.48% on VDD and 0.68% on VSS at 181.5 mW of workload power. The
+partition's drop and the top's, summed and scaled to 1.25 times that power,
+came to 8.1 mV on VDD and 10.8 mV on VSS against the specification's 24 mV
+(2%). At that power (226.9 mW) the taps carry the currents below
+(``make ir-em-report``), numbered west to east, odd on the north edge and
+even on the south.
+
+===== ===== ===== ===== ===== ===== ===== =========
+rail  1     2     3     4     5     6     total mA
+===== ===== ===== ===== ===== ===== ===== =========
+VDD   33.9  27.8  34.9  34.6  32.9  25.0  189.1
+VSS   26.3  34.4  33.0  38.2  26.2  31.0  189.1
+===== ===== ===== ===== ===== ===== ===== =========
+
+The worst current density inside the block at that power is 0.753 of 60%
+of the LEF's DC limit, on a VSS Metal1 pin piece (0.811 on the layout of
+run 06). The chip's own grid drop up to the taps comes on top of these
+figures.
+
+Routing, halos and keep-outs
+----------------------------
+
+The top routes its signals on Metal2 to Metal5 (Metal1 only inside the
+cells and for pin access), and its supply on Metal1 rails, Metal5 straps
+over the line buffers, TopMetal1 and TopMetal2. The partitions route Metal1
+to Metal4 under a Metal5 and TopMetal1 grid. TopMetal1 and TopMetal2 cover
+the whole outline with supply straps and stripes, so the chip must not
+route over the block on any layer. The LEF obstructs every layer from
+Metal1 to TopMetal2.
+
+Near the edges the block has its signal pins, its TopMetal1 supply lanes,
+which stop 0.5 um inside the north, west and east edges, and the TopMetal2
+shapes of the supply section, which reach the edge. The chip's wires must
+keep their layer's spacing to these as if the shapes reached the outline,
+which a router does from the LEF. For wires drawn by script this means
+1.64 um on TopMetal1 and the 5 um above on TopMetal2.
+
+The block needs no placement halo for its own sake. Its nearest
+standard-cell row is 17.76 um inside the outline, well beyond the kit's
+N-well spacing (NW.b1, 1.8 um), so the chip's cells may stand against the
+outline. The chip should still leave a routing channel along the south,
+west, east and north edges wide enough to fan out the pins. The keep-outs
+inside the block (the macro halos and a 4.8 um placement blockage west of
+the second line buffer) concern the block alone.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 15 15
+
+   * - clock
+     - pin
+     - position (um)
+     - period, func and mbist (ns)
+     - period, shift (ns)
+   * - ``core_clk``
+     - west edge, Metal3
+     - y = 163.80
+     - 8.68
+     - 40
+   * - ``cam_n_clk`` to ``cam_w_clk``
+     - north edge, Metal2
+     - x = 867.36, 2044.80, 3222.24, 4399.68
+     - 10
+     - 40
+   * - ``apb_pclk``
+     - south edge, Metal2
+     - x = 2239.68
+     - 20
+     - 40
+   * - ``tap_tck``
+     - south edge, Metal2
+     - x = 2489.28
+     - 40
+     - 40
+
+All clocks are asynchronous to each other. The constraints give every clock
+an uncertainty of 0.26 ns for setup and 0.05 ns for hold, and derate the
+timing by 0.95 and 1.05.
+
+Core-clock insertion
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock reaches 18,749 clock pins across both levels, those of the
+flops of the top and the partitions and those of the 18 macros. Its
+insertion from the ``core_clk`` pin, taken as the mean of early and late
+arrival at each pin, is as follows in the release run's flat timing of
+the func mode.
+
+=================  ==========  ==========  ==========  ==========
+corner             least (ns)  mean (ns)   most (ns)   skew (ns)
+=================  ==========  ==========  ==========  ==========
+slow_1p08V_125C    2.277       2.442       2.700       0.423
+typ_1p20V_25C      1.545       1.650       1.804       0.259
+fast_1p32V_m40C    1.109       1.188       1.283       0.173
+=================  ==========  ==========  ==========  ==========
+
+Least, most and skew are from build/flat_timing/flat_timing.txt, and the
+mean over the 18,693 flop clock pins is from
+build/flat_timing/func/<corner>/clock_pins.tsv, both of the release run. For
+balancing, the chip should treat the ``core_clk`` pin as a sink with the
+mean insertion (2.442 ns slow, 1.188 ns fast).
+
+The port budgets below count from the mean clock arrival at the block's
+registers (constraints/ovf_top/ports.sdc). The flat timing takes that mean
+over both levels, as in the table. The block's own sign-off and the SDC of
+its views see the partitions as timing models and take the mean over the
+top's 2,989 flops, which the same files put at 2.638 ns slow and 1.212 ns
+fast. The top's tree is balanced to the partitions at the fast corner, so
+at the slow corner the top's flops come 0.2 ns after the partitions'. A chip register balanced to the mean insertion therefore sees the
+budgets as written, to within those differences.
+
+The camera, APB and TAP clocks were not measured in this way. In
+sign-off's constraints the camera ports have no reference register in the
+top (their registers are inside the partitions), so their budgets count
+from the clock edge at the pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+An input figure is the time that the chip's side may use from its launching
+edge to the pin, and an output figure the time that it needs from the pin
+to its capturing edge. Every minimum delay is 0 ns. The budgets assume a
+driver no weaker than ``sg13g2_buf_4`` at every input and a load of at most
+10 fF at every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - ports
+     - clock
+     - func and mbist, in / out (ns)
+     - shift, in / out (ns)
+   * - ``hgt_*``
+     - ``core_clk``
+     - 3.5 / 3.5
+     - 3.5 / 3.5
+   * - ``fus_*``
+     - ``core_clk``
+     - out 4.3
+     - out 4.3
+   * - ``cam_X_*``
+     - ``cam_X_clk``
+     - 4.5 / 4.5
+     - 4.5 / 4.5
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 10 / 10
+     - 10 / 10
+   * - ``tap_tms``, ``tap_tdi`` / ``tap_tdo``
+     - ``tap_tck``
+     - 10 / 10
+     - 10 / 10
+   * - ``scan_in``, ``scan_out`` 0 to 4, 6 to 10, 12 to 16, 18 to 22,
+       24 to 27
+     - ``core_clk``
+     - 2.17 / 2.17
+     - 10 / 10
+   * - ``scan_in``, ``scan_out`` 5, 11, 17, 23
+     - ``cam_X_clk``
+     - 2.5 / 2.5
+     - 10 / 10
+   * - ``scan_in[28]``, ``scan_out[28]``
+     - ``apb_pclk``
+     - 5 / 5
+     - 10 / 10
+
+The functional budgets are the specification's
+(signoff/ovf_top.limits.toml), and the shift mode keeps them. The TAP and
+scan budgets, like the TAP clock's 40 ns, are our choice
+(signoff/ovf_top.toml). All of them are applied in
+constraints/ovf_top/ports.sdc. A scan port gets a quarter of its chain's
+clock period.
+``tap_tdo`` changes on the falling edge of ``tap_tck``, and its budget
+counts to the next rising edge.
+
+``test_mode`` and ``scan_en`` are constant in every mode, and the resets
+have no budget, since they may change at any time.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer (rtl/ovf_rst_sync.sv) in each domain that it resets.
+The chip may release them asynchronously to every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - reset
+     - resets
+     - first access after release
+   * - ``core_rst_n``
+     - the datapath, windows, coefficients, registers and BIST controller
+       in the top and the partitions, and with ``tap_trst_n`` the crossing
+       between the TAP and the core clock
+     - ``hgt_ready`` can rise 3 core cycles after the release
+   * - ``cam_X_rst_n``
+     - camera X's link and both sides of its crossing in the partition
+     - ``cam_X_ready`` rises within 12 ``cam_X_clk`` cycles after the
+       later of this reset and ``core_rst_n``
+   * - ``apb_presetn``
+     - the APB side of the register crossing (registers keep their
+       values)
+     - an access that starts 3 or more ``apb_pclk`` cycles after the later
+       of this reset and ``core_rst_n`` completes normally
+   * - ``tap_trst_n``
+     - the TAP, and a running BIST is aborted
+     - the TAP leaves Test-Logic-Reset from the third rising edge of
+       ``tap_tck``, with ``tap_tms`` high until then
+
+Each reset must be held low for at least 160 ns, and for at least 4 cycles
+of every running clock that shares a crossing with it. The 160 ns is 4
+cycles of ``tap_tck`` at 40 ns. A slower TAP clock lengthens the minimum to
+4 of its cycles. The testbench applies exactly 160 ns to each reset alone
+in mid-traffic (``+test=resets``) and places camera resets of that length
+in each of 12 core cycles after a marker handshake (``+test=sweep``). The
+netlist BIST holds every reset for 160 ns (tests/bist). A copy of a reset
+asserts at once in every partner domain even when that domain's clock is
+stopped, and only its release waits for the clock.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and each reset pin
+reaches its registers directly, so every reset must be held high while the
+chains shift.
+
+Test access
+-----------
+
+Scan
+~~~~
+
+Every flop of the core, camera and APB domains is a mux-D scan flop, and
+the TAP's flops are on no chain. There are 29 chains, each in one clock
+domain, which the top brings to ``scan_in[k]`` and ``scan_out[k]``. No
+chain is inverted. The lengths were traced on run 06's final netlists
+(``make scan-shift-top``, build/tests/scan/top/chains.rpt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - chains
+     - instance
+     - clock
+     - flops
+   * - 0 to 5
+     - ``u_cam_n``
+     - 0 to 4 ``core_clk``, 5 ``cam_n_clk``
+     - 785, 785, 785, 785, 786, 287
+   * - 6 to 11
+     - ``u_cam_e``
+     - 6 to 10 ``core_clk``, 11 ``cam_e_clk``
+     - as chains 0 to 5
+   * - 12 to 17
+     - ``u_cam_s``
+     - 12 to 16 ``core_clk``, 17 ``cam_s_clk``
+     - as chains 0 to 5
+   * - 18 to 23
+     - ``u_cam_w``
+     - 18 to 22 ``core_clk``, 23 ``cam_w_clk``
+     - as chains 0 to 5
+   * - 24 to 27
+     - top
+     - ``core_clk``
+     - 747, 747, 747, 748
+   * - 28
+     - top
+     - ``apb_pclk``
+     - 92
+
+The chains hold 19,933 flops. Shift runs at 25 MHz (40 ns on every clock)
+with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses the reset
+synchronizers and opens the clock gates, and ``scan_en`` selects the scan
+input of every flop. A load of the longest chain takes 786 cycles, 31.4 us.
+The shift simulation on the release run's final netlists drove every clock,
+``tap_tck`` included, from one 40 ns clock in phase, with ``tap_tms`` at 1,
+and changed ``scan_in`` and read ``scan_out`` at the falling edge. It
+passed (``SCAN PASS: 29 chains of 92 to 786 flops, 27511 bits out as
+shifted in over 1636 cycles``). In functional use both pins are held at 0.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary-scan register. Test-Logic-Reset selects ``IDCODE`` and Capture-IR
+loads 0001. Data registers shift least significant bit first.
+
+===========  ===========  ======  ============================================
+instruction  code         DR      use
+===========  ===========  ======  ============================================
+IDCODE       0001         32      0x00F50001
+BIST_CTRL    1000         2       bit 0 START, bit 1 ABORT, at Update-DR;
+                                  Capture-DR loads {RUNNING, DONE}
+BIST_STATUS  1001         20      bit 0 DONE, bit 1 RUNNING, bits 19:2
+                                  FAIL[17:0]
+BYPASS       1111, other  1       captures 0
+===========  ===========  ======  ============================================
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 18 macros in parallel at the core clock, so
+``core_clk`` must run at its functional rate, in the mbist mode. Every
+camera clock must run, or that camera must be held in reset, because the
+controller waits for each camera to stop its link. The height input is held
+and any strip in progress is abandoned. The sequence of tests/bist, which a
+tester can follow, is:
+
+1. Hold every reset low for 160 ns with the clocks running, then release
+   them and keep ``tap_tms`` high for 3 rising edges of ``tap_tck``.
+2. Go to Run-Test/Idle, load ``BIST_CTRL`` (IR 1000) and shift DR 01
+   (START).
+3. Load ``BIST_STATUS`` (IR 1001) and capture it every few microseconds.
+   A run takes about 90 us (specification), and the netlist simulation saw
+   ``DONE`` first at its capture 96.4 us after START, the captures being
+   5 us apart.
+4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0.
+
+``FAIL`` bit 4p + b is bank b of partition p, and bits 16 and 17 are the
+line buffers.
+
+=========  ==========  ==========  ==========  ==========
+partition  bank_e0     bank_e1     bank_o0     bank_o1
+=========  ==========  ==========  ==========  ==========
+u_cam_n    0           1           2           3
+u_cam_e    4           5           6           7
+u_cam_s    8           9           10          11
+u_cam_w    12          13          14          15
+=========  ==========  ==========  ==========  ==========
+
+On the release run's final netlist the BIST read ``FAIL`` 0x00000, and with a cell
+stuck at 1 planted in ``u_cam_s`` bank o0 it read 0x00400 (bit 10). During
+a run the ``BIST`` bit of the ``STATUS`` register is 1. ``tap_trst_n``,
+ABORT or ``core_rst_n`` ends a run.
+
+Views and constraints
+---------------------
+
+``make views`` writes the views of both levels into
+``build/views/ovf_top/`` and ``build/views/ovf_cam/`` from the files that
+the sign-off runs read, and lists them with their SHA-256 in
+``build/views/MANIFEST.txt``. The corners are slow_1p08V_125C (slow),
+typ_1p20V_25C (typ) and fast_1p32V_m40C (fast). The line buffer's fast
+Liberty is the kit's at -55 °C, since the kit has none at -40 °C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file in build/views/ovf_top/
+     - use
+   * - ``ovf_top.gds``
+     - the whole layout with the partitions and macros, for the chip's
+       GDS merge
+   * - ``ovf_top.lef``
+     - outline, pins, obstructions and antenna data, for floorplan,
+       placement and routing
+   * - ``ovf_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner, for the chip's timing with the block
+       as a black box in every mode
+   * - ``ovf_top.v``
+     - netlist without supply pins, for flat timing and simulation
+       (with ``ovf_cam.v`` of the partition's views)
+   * - ``ovf_top.pg.v``
+     - netlist with supply pins, for LVS
+   * - ``ovf_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of each corner, for flat timing
+   * - ``ovf_top_<mode>_<corner>.sdc``
+     - the block's constraints for one mode at one corner, with the port
+       budgets tied to their reference registers, for flat timing
+
+The Liberty views are written from the layout's constraints, in which
+``test_mode`` and ``scan_en`` are free, so one model a corner serves all
+three modes. The mode is then set by the chip's own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 34 30
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - SDC
+   * - func
+     - 0
+     - 0
+     - 8.68, 10, 20 and 40 ns
+     - constraints/ovf_top/func.sdc, ``ovf_top_func_<corner>.sdc``
+   * - shift
+     - 1
+     - 1
+     - every clock at 40 ns
+     - constraints/ovf_top/shift.sdc, ``ovf_top_shift_<corner>.sdc``
+   * - mbist
+     - 0
+     - 0
+     - as func
+     - constraints/ovf_top/mbist.sdc (the func constraints),
+       ``ovf_top_mbist_<corner>.sdc``
+
+constraints/ovf_top/flow.sdc is the layout's and is not meant for the chip.
+
+Metal fill
+----------
+
+The block is delivered without metal fill. The density of each layer as
+built, measured by scripts/metal_density.py on the GDS of the release
+layout (flattened, partitions and macros included), is below.
+The rules are those of the kit's density deck
+(ihp-sg13g2/libs.tech/klayout/tech/drc), with the windows of 800 x 800 um
+at steps of 400 um that it places on the outline, 55 on this block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 14 14 16
+
+   * - layer
+     - area (um2)
+     - density
+     - global rule
+     - least window
+     - most window
+     - window rule
+   * - Metal1
+     - 2,601,583
+     - 23.39%
+     - 35% to 60%
+     - 19.22%
+     - 31.72%
+     - 25% to 75%
+   * - Metal2
+     - 1,446,851
+     - 13.01%
+     - 35% to 60%
+     - 4.58%
+     - 25.71%
+     - 25% to 75%
+   * - Metal3
+     - 1,869,099
+     - 16.80%
+     - 35% to 60%
+     - 6.97%
+     - 32.88%
+     - 25% to 75%
+   * - Metal4
+     - 1,584,528
+     - 14.25%
+     - 35% to 60%
+     - 3.23%
+     - 30.09%
+     - 25% to 75%
+   * - Metal5
+     - 1,581,367
+     - 14.22%
+     - 35% to 60%
+     - 8.35%
+     - 20.03%
+     - 25% to 75%
+   * - TopMetal1
+     - 1,226,771
+     - 11.03%
+     - 25% to 70%
+     -
+     -
+     -
+   * - TopMetal2
+     - 3,356,979
+     - 30.18%
+     - 25% to 70%
+     -
+     -
+     -
+
+The global rules (M1.j, Mn.j, TM1.c, TM2.c for the minimum) apply to the
+whole chip and the window rules (MFil.h, MFil.k) to any 800 um window of
+it. Every metal but TopMetal2 is below its global minimum on the block, and
+Metal1 to Metal5 each have windows below 25%, down to 3.23% on Metal4 in
+a window on the south edge. No maximum is reached. Chip finishing must
+therefore fill Metal1 to Metal5 and TopMetal1 inside the outline until
+every window meets 25% and the chip meets 35% on Metal1 to Metal5 and 25%
+on TopMetal1. The kit's
+Activ and GatPoly rules (AFil, GFil) apply as well and were not measured
+here. The block draws no no-fill marks, so fill may go anywhere in it at
+the kit's spacing.
+
+The script reads any GDS and fails on a missing file, cell or metal layer.
+It took about 6 minutes on 2 threads for this block::
+
+    $PYTHON_EXE scripts/metal_density.py build/views/ovf_top/ovf_top.gds
+
+Antenna
+-------
+
+Sign-off adds the metal that each partition input carries inside the
+partition (from its LEF) to the top's wire, and without protection a scan
+input of ``u_cam_w`` read a ratio of 335 against 200 in run 06. A diode
+(``sg13g2_antennanp``) now stands beside each of the 716 inputs of the four
+partitions other than ``core_clk``, on the pin's net
+(flow/scripts/partition_diodes.tcl).
+The router added 76 more diodes and 57 jumpers, and the signed-off top has
+no antenna violation.
+
+The top's ports have no diode of their own, except 13 inputs where the
+router put one (``hgt_strip[0:1]`` and eleven ``scan_in`` bits). The camera
+clock ports lead straight to the partitions' ``cam_clk`` pins and share
+their diodes. The LEF
+gives each pin its antenna data (gate area, partial metal and cut area,
+and the diffusion area of outputs). The chip's antenna check must read it,
+and the chip must protect its own wires into the block's inputs, since the
+block's check saw those inputs as ending at the pin.
+
+Not signed off or not checked
+-----------------------------
+
+* Metal fill is not drawn, and the kit's density deck was not run (the
+  figures above are from our own script). Timing, drop and current density
+  were signed off without fill, whose capacitance the chip must bring into
+  its own timing.
+* The kit's extra DRC rules are left out of the sign-off, as its release
+  bars leave them out at this size. Run alone, they found nothing in the
+  partition. On the top, on the layout of run 06, four of their six parts
+  found nothing and the two that hold the latch-up rules did not end.
+* The block was never checked in a chip, for DRC at its edges, antenna on
+  the chip's wires or drop through the chip's grid.
+* Flat hold at the fast corner is +0.086 ns. The four partition clock
+  pins arrive within 8 ps of each other, although the trunk's branches are
+  not of equal length (1,416 and 1,350 um).
+* The Liberty views come from the flow's nominal extraction, not from
+  sign-off's extraction at each corner.
+* Insertion delays are given for the core clock only.
+* No constraints cover scan capture (``test_mode`` 1, ``scan_en`` 0), and
+  the scan check covers shift alone with the TAP in Test-Logic-Reset.
+* The BIST's timing into and out of the macros rests on static timing, as
+  the netlist BIST ran in zero delay.
