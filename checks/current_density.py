@@ -11,9 +11,13 @@ from pathlib import Path
 
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 BUCKET_UM = 2.0
 VIA_REACH_UM = 3.0
+TAP_VOLTAGE_REACH_UM = 10.0
+TAP_MERGE_UM = 2.0
+CONTINUITY_FLOOR_A = 1e-6
 
 
 class CheckError(Exception):
@@ -328,6 +332,7 @@ class Layout:
         self.connections = {net: [] for net in nets}
         self.shapes = {net: [] for net in nets}
         self.via_sites = {net: [] for net in nets}
+        self.use = {}
         self.read()
         for net in self.nets:
             self.add_cell_pins(net)
@@ -449,6 +454,9 @@ class Layout:
             net = tokens[1]
             if net not in self.connections:
                 continue
+            for index in range(len(tokens) - 2):
+                if tokens[index] == "+" and tokens[index + 1] == "USE":
+                    self.use[net] = tokens[index + 2]
             index = 2
             while index < len(tokens) and tokens[index] == "(":
                 close = tokens.index(")", index)
@@ -703,9 +711,10 @@ class Union:
         self.parent[self.find(first)] = self.find(second)
 
 
-def judge_net(net, rows, layout, library, scale, share, path):
+def judge_net(net, rows, layout, library, scale, share, path, rail_layers):
     """Items (layer, ratio, density, limit, text, place) of one net, its unmatched rows and its
-    vias without a row."""
+    vias without a row. Wire rows on the rails' layers are matched but not judged: the rail model
+    judges those layers."""
     dbu = layout.dbu
     bucket = round(BUCKET_UM * dbu)
     indexes = defaultdict(lambda: ShapeIndex(bucket))
@@ -736,6 +745,8 @@ def judge_net(net, rows, layout, library, scale, share, path):
             found = wire_width(indexes[layer0], *points) if layer0 in indexes else None
             if found is None:
                 unmatched.append(f"{where} {layer0} ({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f})")
+                continue
+            if layer0 in rail_layers:
                 continue
             width, number = found
             density = scale * current * 1e3 / (width / dbu)
@@ -810,6 +821,256 @@ def judge_net(net, rows, layout, library, scale, share, path):
                       ((x, y, x, y), f"{cuts} cuts, {via.name}{shared}", f"{path.name}:{first_line[group]}")))
     idle = len(sites) - sum(len(members) for members in sites_of.values())
     return items, unmatched, idle
+
+
+# Continuity of the solver's rows
+
+def continuity_breaks(rows, sources, dbu):
+    """Rows that carry more than twice what either of their nodes passes on through the file's other
+    rows, as (line, layer0, layer1, current). The file gives magnitudes only, so at a node no row can
+    carry more than all the others together, unless the node joins a link that the file leaves out.
+    The solver does join each cell's supply pin to the grid's nodes under it by such links, so a row
+    between two linked nodes can carry current that the grid's own wires don't. Rows with an end in
+    a source are left out, since the solver holds those nodes."""
+    def node(layer, x, y):
+        return layer, round(x * dbu), round(y * dbu)
+
+    def in_source(layer, point):
+        return any(layer == source_layer and contains(box, *point[1:]) for source_layer, box in sources)
+
+    total = defaultdict(float)
+    for _, layer0, x0, y0, layer1, x1, y1, current in rows:
+        total[node(layer0, x0, y0)] += current
+        total[node(layer1, x1, y1)] += current
+    breaks = []
+    for line, layer0, x0, y0, layer1, x1, y1, current in rows:
+        if current <= CONTINUITY_FLOOR_A:
+            continue
+        ends = (node(layer0, x0, y0), node(layer1, x1, y1))
+        if any(in_source(end[0], end) for end in ends):
+            continue
+        if all(total[end] - current < current / 2 for end in ends):
+            breaks.append((line, layer0, layer1, current))
+    return breaks
+
+
+# Rail model
+
+def read_solver_settings(path):
+    """Sheet resistance of each layer and the supply voltage that the sign-off's solver run was given."""
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    found = {}
+    for key in ("ohms", "volts"):
+        matches = [line for line in lines if line.startswith(f"set ::so::{key} ")]
+        if len(matches) != 1:
+            raise CheckError(f"{path} has {len(matches)} lines 'set ::so::{key}', not one")
+        found[key] = matches[0]
+    pairs = re.findall(r'"([^"]*)"', found["ohms"])
+    if len(pairs) % 2 or re.sub(r'"[^"]*"', "", found["ohms"]).split() != ["set", "::so::ohms", "[list", "]"]:
+        raise CheckError(f"{path}: the layers' resistances are not read: {found['ohms'][:120]}")
+    try:
+        ohms = {pairs[index]: float(pairs[index + 1]) for index in range(0, len(pairs), 2)}
+        volts = float(re.fullmatch(r'set ::so::volts "([^"]+)"', found["volts"]).group(1))
+    except (ValueError, AttributeError):
+        raise CheckError(f"{path}: the resistances or the supply voltage are not read") from None
+    return ohms, volts
+
+
+def read_voltages(path):
+    """Voltage at each cell's supply pin in the solver's solution: instance -> (x, y, volts)."""
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    voltages = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != VOLTAGE_HEADER:
+            raise CheckError(f"{path} does not start with the header {','.join(VOLTAGE_HEADER)}")
+        for line, fields in enumerate(reader, start=2):
+            try:
+                if len(fields) != 6:
+                    raise ValueError
+                voltages[fields[0].replace("\\", "")] = (float(fields[3]), float(fields[4]), float(fields[5]))
+            except ValueError:
+                raise CheckError(f"{path}:{line} is not read: {','.join(fields)}") from None
+    if not voltages:
+        raise CheckError(f"{path} has no rows")
+    return voltages
+
+
+def read_powers(path):
+    """Power of each instance in the sign-off's power run, in watts."""
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    powers = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if not header or header[0] != "instance" or header[-1] != "total_w":
+            raise CheckError(f"{path} does not start with a header from 'instance' to 'total_w'")
+        for line, fields in enumerate(reader, start=2):
+            try:
+                if len(fields) != len(header):
+                    raise ValueError
+                powers[fields[0].replace("\\", "")] = float(fields[-1])
+            except ValueError:
+                raise CheckError(f"{path}:{line} is not read: {chr(9).join(fields)}") from None
+    if not powers:
+        raise CheckError(f"{path} has no rows")
+    return powers
+
+
+def merge_spans(spans):
+    merged = []
+    for left, right in sorted(spans):
+        if merged and left <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], right)
+        else:
+            merged.append([left, right])
+    return merged
+
+
+def rail_currents(left, right, taps, loads, ohms_per_dbu):
+    """Currents along a rail from left to right on a line model: the rail's own resistance, the taps
+    held at their voltages, each load's current entering at its place (positive into the rail).
+    Returns (largest current, x0, x1, largest rise) for each stretch between taps and for the rail's
+    two ends, where the rise is how far the rail's voltage moves along the stretch away from the
+    straight line between its taps' voltages (from the tap's voltage at an end)."""
+    taps = sorted(taps)
+    loads = sorted(loads)
+    results = []
+    # Ends beyond the outer taps: what enters there leaves through the tap.
+    for low, high, tap in ((left, taps[0][0], taps[0][0]), (taps[-1][0], right, taps[-1][0])):
+        if high <= low:
+            continue
+        inside = [(x, amps) for x, amps in loads if low <= x < high or (high == right and x == right)]
+        entering = sum(amps for _, amps in inside)
+        rise = abs(sum(amps * abs(x - tap) for x, amps in inside)) * ohms_per_dbu
+        results.append((abs(entering), low, high, rise))
+    for (a, va), (b, vb) in zip(taps, taps[1:]):
+        if b <= a:
+            continue
+        inside = [(x, amps) for x, amps in loads if a <= x < b]
+        length = b - a
+        start = ((va - vb) / ohms_per_dbu - sum(amps * (b - x) for x, amps in inside)) / length
+        worst, flowing = abs(start), start
+        # The loads' own share of the voltage: the line without the taps' difference
+        own = -sum(amps * (b - x) for x, amps in inside) / length
+        volts, place, rise = 0.0, a, 0.0
+        for x, amps in inside:
+            volts -= ohms_per_dbu * own * (x - place)
+            place = x
+            rise = max(rise, abs(volts))
+            flowing += amps
+            own += amps
+            worst = max(worst, abs(flowing))
+        results.append((worst, a, b, rise))
+    return results
+
+
+def judge_rails(net, layout, library, scale, share, ohms, volts, voltages, powers):
+    """Items of the net's rails (the special wires of SHAPE FOLLOWPIN), and the rails' layers."""
+    dbu = layout.dbu
+    use = layout.use.get(net)
+    if use not in ("POWER", "GROUND"):
+        raise CheckError(f"{net} has no USE POWER or USE GROUND in the DEF")
+    sign = 1.0 if use == "GROUND" else -1.0
+    pieces = defaultdict(list)
+    for layer, box, label in layout.shapes[net]:
+        if label == "followpin":
+            pieces[layer, box[1], box[3]].append((box[0], box[2]))
+    if not pieces:
+        raise CheckError(f"{net} has no special wires of SHAPE FOLLOWPIN")
+    rails = []
+    for (layer, bottom, top), spans in pieces.items():
+        for left, right in merge_spans(spans):
+            rails.append((layer, left, bottom, right, top))
+    rail_layers = {rail[0] for rail in rails}
+    for layer in rail_layers:
+        if layer not in ohms:
+            raise CheckError(f"the solver's run gives {layer} no resistance")
+    bucket = round(BUCKET_UM * dbu)
+    index = ShapeIndex(bucket)
+    for number, rail in enumerate(rails):
+        index.add(rail[1:], number)
+
+    def rail_of(layer, box):
+        """The rail that a box on the layer overlaps most, or None."""
+        best, overlap = None, 0
+        for number in index.near(*box):
+            rail = rails[number]
+            if rail[0] != layer:
+                continue
+            width = min(box[2], rail[3]) - max(box[0], rail[1])
+            height = min(box[3], rail[4]) - max(box[1], rail[2])
+            if width > 0 and height > 0 and width * height > overlap:
+                best, overlap = number, width * height
+        return best
+
+    taps = defaultdict(list)
+    for site in layout.via_sites[net]:
+        via = site["via"]
+        if via.bottom in rail_layers:
+            number = rail_of(via.bottom, site["metal"][via.bottom])
+            if number is not None:
+                cut = site["cut_box"]
+                taps[number].append((cut[0] + cut[2]) // 2)
+    # The cuts of one via stack, or of vias next to each other, are one tap.
+    merge = round(TAP_MERGE_UM * dbu)
+    for number, xs in taps.items():
+        groups = []
+        for x in sorted(xs):
+            if groups and x - groups[-1][-1] <= merge:
+                groups[-1].append(x)
+            else:
+                groups.append([x])
+        taps[number] = [sum(group) // len(group) for group in groups]
+    loads = defaultdict(list)
+    near = defaultdict(list)
+    seen = set()
+    for layer, box, label in layout.shapes[net]:
+        if layer not in rail_layers or not label.startswith("pin of "):
+            continue
+        name = label[len("pin of "):].rsplit(" (", 1)[0].replace("\\", "")
+        number = rail_of(layer, box)
+        if number is None or (name, number) in seen:
+            continue
+        seen.add((name, number))
+        x = (box[0] + box[2]) // 2
+        if name not in powers:
+            raise CheckError(f"the power run gives {name} no power")
+        loads[number].append((x, sign * powers[name] / volts))
+        if name in voltages:
+            near[number].append((x, voltages[name][2], name))
+
+    items = []
+    rises = []
+    reach = round(TAP_VOLTAGE_REACH_UM * dbu)
+    for number, (layer, left, bottom, right, top) in enumerate(rails):
+        where = f"{net} {layer} rail at y {(bottom + top) / 2 / dbu:.2f} from x {left / dbu:.2f} to {right / dbu:.2f}"
+        if not taps[number]:
+            raise CheckError(f"{where} has no via to the grid above")
+        held = []
+        for x in taps[number]:
+            closest = min(near[number], key=lambda item: abs(item[0] - x), default=None)
+            if closest is None or abs(closest[0] - x) > reach:
+                raise CheckError(f"{where}: no cell within {TAP_VOLTAGE_REACH_UM:g} um of its via at x {x / dbu:.2f} "
+                                 f"gives the voltage there")
+            held.append((x, closest[1]))
+        width = (top - bottom) / dbu
+        ohms_per_dbu = ohms[layer] / (top - bottom)
+        limit = library.dc_limit[layer] * share
+        for amps, x0, x1, rise in rail_currents(left, right, held, loads[number], ohms_per_dbu):
+            rises.append((rise, f"{net} {layer} rail at y {(bottom + top) / 2 / dbu:.2f}, x {x0 / dbu:.2f} to "
+                                f"{x1 / dbu:.2f}"))
+            density = scale * amps * 1e3 / width
+            items.append((layer, density / limit, density, limit,
+                          f"{net} {layer} rail at y {(bottom + top) / 2 / dbu:.2f}, x {x0 / dbu:.2f} to "
+                          f"{x1 / dbu:.2f}, {amps * 1e3:.4f} mA in {width:.2f} um (rail model)",
+                          ((x0 / dbu, bottom / dbu, x1 / dbu, top / dbu), f"{width:.2f} um, rail model",
+                           "rail model")))
+    return items, rail_layers, max(rises, default=(0.0, "no rail"))
 
 
 # Tables for the reports
@@ -942,8 +1203,19 @@ def main():
         if not def_path.is_file():
             raise CheckError(f"{def_path} is missing")
         layout = Layout(def_path, library, nets)
-        results = {net: judge_net(net, rows[net], layout, library, args.scale, args.share, current_files[net])
-                   for net in nets}
+        powers = read_powers(args.signoff / "power" / "instances.tsv")
+        rails = {}
+        breaks = {}
+        for net in nets:
+            ohms, volts = read_solver_settings(args.signoff / "ir" / f"{net}.tcl")
+            voltages = read_voltages(args.signoff / "ir" / f"{net}.voltage.csv")
+            rails[net] = judge_rails(net, layout, library, args.scale, args.share, ohms, volts, voltages, powers)
+            breaks[net] = continuity_breaks(rows[net], read_sources(args.signoff / "ir" / f"{net}.tcl"), layout.dbu)
+        results = {}
+        for net in nets:
+            items, unmatched, idle = judge_net(net, rows[net], layout, library, args.scale, args.share,
+                                               current_files[net], rails[net][1])
+            results[net] = (items + rails[net][0], unmatched, idle)
     except CheckError as error:
         fail(str(error))
     except (OSError, ValueError, IndexError, KeyError) as error:
@@ -981,6 +1253,23 @@ def main():
     for _, ratio, _, _, text, _ in all_items[:args.worst]:
         print(f"  {ratio:6.3f}  {text}")
 
+    # Rows that break continuity
+    rail_layers = set().union(*(rails[net][1] for net in nets))
+    expected = [(net, row) for net in nets for row in breaks[net] if row[1] == row[2] and row[1] in rail_layers]
+    unexpected = [(net, row) for net in nets for row in breaks[net]
+                  if not (row[1] == row[2] and row[1] in rail_layers)]
+    print()
+    print(f"Rows carrying more than twice what each of their nodes passes on: {len(expected)} on the rails' "
+          f"layers ({', '.join(sorted(rail_layers))}), not judged, since the rail model judges those layers; "
+          f"{len(unexpected)} elsewhere")
+    for net, (line, layer0, layer1, current) in sorted(expected + unexpected, key=lambda item: -item[1][3])[:3]:
+        print(f"  {net} {layer0}-{layer1} {current * 1e3:.4f} mA, {current_files[net].name}:{line}")
+    print()
+    print("Largest rise along a rail between its taps on the rail model, at the same factor on the current:")
+    for net in nets:
+        rise, where = rails[net][2]
+        print(f"  {net} {rise * args.scale * 1e3:.3f} mV ({where})")
+
     over = [item for item in all_items if item[1] > 1.0]
     unmatched = [row for net in nets for row in results[net][1]]
     idle = sum(results[net][2] for net in nets)
@@ -997,8 +1286,13 @@ def main():
     if not all_items:
         fail("no item was judged")
     worst = all_items[0]
-    if over or unmatched:
+    if over or unmatched or unexpected:
         reasons = []
+        if unexpected:
+            net, (line, layer0, layer1, current) = unexpected[0]
+            reasons.append(f"current continuity broken on {counted(len(unexpected), 'row')} off the rails, "
+                           f"whose current can't be judged ({net} {layer0}-{layer1} {current * 1e3:.4f} mA, "
+                           f"{current_files[net].name}:{line})")
         if over:
             reasons.append(f"{counted(len(over), 'item')} over the limit, worst {worst[1]:.2f} times it "
                            f"({worst[4]})")

@@ -48,7 +48,8 @@ power_fails = if [ $(3) = 0 ]; then echo "test-power-checks: $(1) passes the che
 test-power-checks:
 	@set -e; \
 	source=$(abspath $(CAM_SIGNOFF)); \
-	for file in layout/final.def ir/VDD.current.csv ir/VSS.current.csv ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	for file in layout/final.def ir/VDD.current.csv ir/VSS.current.csv ir/VDD.voltage.csv ir/VSS.voltage.csv \
+	  ir/VDD.tcl ir/VSS.tcl power/instances.tsv; do \
 	  [ -f $$source/$$file ] || { echo "test-power-checks: $$source/$$file is missing"; exit 1; }; done; \
 	rm -rf $(POWER_TESTS); mkdir -p $(POWER_TESTS); \
 	for case in $(POWER_CASES); do \
@@ -56,14 +57,16 @@ test-power-checks:
 	  check=$$(sed -n '1s/^# check: //p' $$case); \
 	  input=$$(sed -n '2s/^# input: //p' $$case); \
 	  folder=$(POWER_TESTS)/$$name; \
-	  mkdir -p $$folder/ir $$folder/layout; \
+	  mkdir -p $$folder/ir $$folder/layout $$folder/power; \
 	  ln -s $$source/layout/final.def $$folder/layout/final.def; \
-	  for file in $$source/ir/*.csv; do ln -s $$file $$folder/ir/; done; \
+	  ln -s $$source/power/instances.tsv $$folder/power/instances.tsv; \
+	  for file in $$source/ir/*.csv $$source/ir/*.tcl; do ln -s $$file $$folder/ir/; done; \
 	  rm $$folder/$$input; sed -f $$case $$source/$$input > $$folder/$$input; \
 	  cmp -s $$source/$$input $$folder/$$input && { echo "test-power-checks: $$name leaves $$input as it was"; exit 1; }; \
 	  status=0; \
 	  case $$check in \
-	    current_density) $(call current_density,$$folder,$(CAM_LEFS),--net $$(basename $$input .current.csv)) \
+	    current_density) $(call current_density,$$folder,$(CAM_LEFS),$$(case $$input in \
+	      ir/*.current.csv) echo --net $$(basename $$input .current.csv);; esac)) \
 	      > $$folder/check.log 2>&1 || status=$$?;; \
 	    ir_drop_sum) $(call ir_drop_sum,$$folder,$$folder) > $$folder/check.log 2>&1 || status=$$?;; \
 	    *) echo "test-power-checks: $$name names no check"; exit 1;; \
@@ -71,11 +74,16 @@ test-power-checks:
 	  $(call power_fails,$$name,$$folder/check.log,$$status,$$(sed -n 's/^# expect: //p' $$case)); \
 	done; \
 	folder=$(POWER_TESTS)/missing; \
-	mkdir -p $$folder/ir $$folder/layout; \
+	mkdir -p $$folder/ir $$folder/layout $$folder/power; \
 	ln -s $$source/layout/final.def $$folder/layout/final.def; \
-	ln -s $$source/ir/VDD.current.csv $$source/ir/VDD.voltage.csv $$folder/ir/; \
+	ln -s $$source/power/instances.tsv $$folder/power/instances.tsv; \
+	ln -s $$source/ir/VDD.current.csv $$source/ir/VDD.voltage.csv $$source/ir/VDD.tcl $$source/ir/VSS.tcl $$folder/ir/; \
 	status=0; $(call current_density,$$folder,$(CAM_LEFS)) > $$folder/current_density.log 2>&1 || status=$$?; \
 	$(call power_fails,missing_current,$$folder/current_density.log,$$status,VSS.current.csv is missing); \
+	rm $$folder/power/instances.tsv; ln -s $$source/ir/VSS.current.csv $$folder/ir/; \
+	status=0; $(call current_density,$$folder,$(CAM_LEFS)) > $$folder/current_density_power.log 2>&1 || status=$$?; \
+	$(call power_fails,missing_power,$$folder/current_density_power.log,$$status,instances.tsv is missing); \
+	rm $$folder/ir/VSS.current.csv; \
 	status=0; $(call ir_drop_sum,$$source,$$folder) > $$folder/ir_drop_sum.log 2>&1 || status=$$?; \
 	$(call power_fails,missing_top,$$folder/ir_drop_sum.log,$$status,VSS.voltage.csv is missing)
 

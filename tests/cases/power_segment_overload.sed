@@ -1,5 +1,6 @@
 # check: current_density
 # input: ir/VDD.current.csv
-# expect: CURRENT_DENSITY FAIL: 1 item over the limit
-# expect: VDD.current.csv:2)
-2s/,[^,]*$/,5.000e-03/
+# expect: CURRENT_DENSITY FAIL: current continuity broken on 1 row off the rails
+# expect: 1 item over the limit
+# expect: (VDD Metal5
+0,/^Metal5,[^,]*,[^,]*,Metal5,/{/^Metal5,[^,]*,[^,]*,Metal5,/s/,[^,]*$/,2.000e-02/}

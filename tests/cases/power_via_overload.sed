@@ -1,5 +1,6 @@
 # check: current_density
 # input: ir/VSS.current.csv
-# expect: CURRENT_DENSITY FAIL: 1 item over the limit
+# expect: current continuity broken on 1 row off the rails
+# expect: 1 item over the limit
 # expect: (VSS Via1 at
 0,/^Metal1,[^,]*,[^,]*,Metal2,/{/^Metal1,[^,]*,[^,]*,Metal2,/s/,[^,]*$/,2.000e-02/}
