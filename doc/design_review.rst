@@ -8,7 +8,8 @@ failing case. A second review of the plan followed, whose cases are S1 to S3.
 The specification that came out of both, with strip numbers and the window
 protocol's model, was reviewed again in the same way (T1 to T13). The
 signed-off layouts of run 06 and the hand-off were reviewed in turn (C1 to
-C7).
+C7). C8 to C12 are faults of the release 1.0 hand-off and its checks that
+came up in the work on release 1.1, each with its failing case.
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -259,13 +260,13 @@ plusargs (tb/README.rst describes them).
    * - C8
      - Neither level was filled. Every metal but TopMetal2 was below the kit's global density minimum (down to 14.7% on the partition's Metal2, 0% on its TopMetal2), Activ was at 30.1% against 35%, and fill drawn later by the chip would sit over wiring that was timed without it.
      - major
-     - Each level is filled in the flow: metal fill in the routed database, decap cells in the rows' gaps for Activ, and Activ filler in the GDS outside the rows. The partition fills TopMetal2 only between the top's straps and obstructs it lane by lane in its LEF. Both sign-off configurations run the kit's density deck. Sign-off's extraction does not see fill, so its effect is bounded with the fill grounded: setup falls from 0.705 to 0.690 ns in the partition and from 0.457 to 0.168 ns at the top, and hold gets no worse. The top's current density check now fails at 1.59 in the Metal1 rails beside the taps' via stacks, where decap pins share the rail (open).
+     - Each level is filled in the flow: metal fill in the routed database, decap cells in the rows' gaps for Activ, and Activ filler in the GDS outside the rows. The partition fills TopMetal2 only between the top's straps and obstructs it lane by lane in its LEF. Both sign-off configurations run the kit's density deck. Sign-off's extraction does not see fill, so its effect is bounded with the fill grounded: setup falls from 0.705 to 0.690 ns in the partition and from 0.457 to 0.168 ns at the top, and hold gets no worse. The top's current density check then failed at 1.59 on Metal1 rails in rows of decap cells (C12).
      - ``density = true`` in both sign-offs, ``make fill-bound`` (run 08)
    * - C9
      - The top's latch-up rules (extra DRC parts with LU.c and LU.c1) had never finished.
      - moderate
-     - Run again at the start of a session beside at most one other job, on the release 1.0 top. Five of six parts ended clean, the one of 194 rules after 4.46 hours. The part with LU.c and LU.c1 had not ended after five hours, which stays open, and the filled top was not run.
-     - ``make drc-extra-top`` (run 08)
+     - Run again at the start of a session beside at most one other job. On the unfilled release 1.0 top five of six parts ended clean, the one of 194 rules after 4.46 hours, and the part with LU.c and LU.c1 had not ended after 4.7 hours (run 08). On the filled layouts every part ended without a marker at both levels, the latch-up part in 12 minutes at each (run 09).
+     - ``make drc-extra-cam``, ``make drc-extra-top`` (runs 08 and 09)
    * - C10
      - The partition's Liberty, which the top's sign-off reads, came from the flow's nominal extraction with the platform's via resistances. It read clock to output up to 0.32 ns early at the slow corner, and the top through it read up to 0.40 ns more slack than flat timing at the partitions' scan and BIST outputs.
      - major
@@ -276,3 +277,8 @@ plusargs (tb/README.rst describes them).
      - moderate
      - A ``capture`` mode at both levels, every clock at 40 ns, with the clocks pulsed one domain at a time as the plan now states, so crossings keep their bound. Setup and hold pass at both corners, flat too.
      - ``capture`` in both sign-offs and in ``make flat-timing`` (run 08)
+   * - C12
+     - The top's current density check failed at 1.59 of the derated limit on 0.135 um Metal1 rail pieces beside decap pins, 0.35 mA each, while the rows half a micron away read under 0.02 mA and the cells' voltages along the rail fell 2 uV per um, where that current would drop 107 uV per um. The drop solver joins each cell's pin to the grid nodes under it by 1 mOhm links that its current file leaves out, which bridge a rail along a row of abutted cells.
+     - moderate
+     - The check finds rows that carry more than their nodes pass on, judges the rails' layer on a line model of each rail (stacks at the solver's voltages, the rail's own resistance, each cell's power at its pin), and fails on such a row off the rails. The top reads 0.569 and the partition 0.265; the rails' own rise, which the solver's drop leaves out, is at most 0.81 mV.
+     - ``make current-density-cam``, ``make current-density-top``, ``make test-power-checks`` (run 09)

@@ -10,7 +10,8 @@ test it. Ports and registers are described in the Jonquil-OVF interface
 document, and their behaviour in the Jonquil-OVF specification.
 
 The figures of the sections on supply, core-clock insertion, views, fill
-and what is not signed off come from the release 1.1 run of commit 44bcfec
+and what is not signed off come from the release 1.1 run of commit 5e99e98
+(runs/09_rails_and_extra_rules.rst), whose layouts are those of run 08
 (runs/08_fill_views_capture.rst). The others come from the release 1.0
 run of commit 5fff47b (runs/07_closure_and_release.rst) and were not
 measured again. Figures marked run 06 come from the layout before that
@@ -182,11 +183,11 @@ VDD   34.0  27.7  34.9  34.3  33.0  25.1  189.0
 VSS   26.4  34.1  32.6  37.6  26.5  31.7  189.0
 ===== ===== ===== ===== ===== ===== ===== =========
 
-The worst current density inside the block at that power is 1.59 times
-60% of the LEF's DC limit, on Metal1 pin fingers of decap cells in the rows
-under the taps, where the taps' via stacks feed the Metal1 rails. That
-fails the project's check and is open (0.753 on the release 1.0 layout). The chip's own
-grid drop up to the taps comes on top of these figures.
+The worst current density inside the block at that power is 0.569 of 60%
+of the LEF's DC limit, on a Metal1 VDD rail under the core clock trunk's
+buffers at W/2, judged on the project's line model of the rails; off the
+rails the worst is 0.447, a TopVia1 stack at a VSS tap. The chip's own grid
+drop up to the taps comes on top of these figures.
 
 Routing, halos and keep-outs
 ----------------------------
@@ -710,14 +711,17 @@ Not signed off or not checked
   bounded once with the fill grounded (see Fill); drop and current density
   are not bounded, though fill carries no current.
 * The kit's extra DRC rules are left out of the sign-off, as its release
-  bars leave them out at this size. Run alone, they found nothing in the
-  unfilled partition (run 07) and were not run on the filled one. On the
-  top, on the release 1.0 layout, five of their six parts found nothing (one of them with 194 rules, after 4.5 hours), and the part with
-  the latch-up rules LU.c and LU.c1 had not ended after more than five
-  hours. They were not run on the filled top.
-* The top's current density check fails at 1.59 of its derated limit, in
-  the Metal1 rails beside the via stacks under the TopMetal2 taps, where
-  decap pins share the rail (signoff/pending).
+  bars leave them out at this size. Run alone on the filled GDS of the
+  release layouts (run 09), they found nothing at either level, the
+  latch-up rules LU.c and LU.c1 included. The top's run reads each
+  partition as a black box, which its own run covers.
+* The drop solver joins each cell's supply pin to the grid under it by
+  links of 1 mOhm, which bridge the Metal1 rails along rows of abutted
+  cells. Its drop figures therefore leave out the rails' own drop between
+  their via stacks, at most 0.81 mV at 1.25 times the workload on the
+  project's line model of the rails, and the project judges Metal1 current
+  density on that model rather than on the solver's rail currents
+  (checks/README.rst).
 * The block was never checked in a chip, for DRC at its edges, antenna on
   the chip's wires or drop through the chip's grid.
 * Flat hold at the fast corner is +0.078 ns. In run 07 the four partition

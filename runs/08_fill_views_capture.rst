@@ -165,8 +165,8 @@ ended without a marker by 18:12::
 
 The part of 194 rules, which had not ended after 4.5 hours in run 07, ended
 after 16,046 s (4.46 hours) with no marker. The part that holds LU.c and
-LU.c1, started at 17:22, had not ended when the session closed, over five
-hours later. On one core it scans every abutted tie of the flat top. The
+LU.c1, started at 17:22, had not ended when the session closed, more than
+4.7 hours later. On one core it scans every abutted tie of the flat top. The
 run is on the layout before fill. The filled top adds decap cells in the
 rows, whose Activ and ties these rules read, so it covers the filled top
 only as far as the two layouts share, and the filled top was not run.

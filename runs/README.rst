@@ -154,3 +154,21 @@ lines, the cause and what followed.
      - 0
      - 0
      - 413,050 (26,062 cells, fill and decap aside)
+   * - `09 rail currents, extra rules and the release run <09_rails_and_extra_rules.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.705
+     - 0
+     - +0.094 (fast)
+     - 8
+     - 0
+     - 530,003 (31,288 cells, fill and decap aside)
+   * - `09 rail currents, extra rules and the release run <09_rails_and_extra_rules.rst>`_
+     - ovf_top
+     - release sign-off
+     - +0.457
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 413,050 (26,062 cells, fill and decap aside)
