@@ -1,8 +1,11 @@
-// Coefficient sets of one camera. The configuration bus writes and reads the shadow sets,
-// and a commit request waits until a strip's first pixel is at p0, or until no strip is in
-// progress, where that edge copies every shadow set into its active set. The span select
-// at p0 compares x with the spans the active sets will hold after that edge, and the
-// selected set is registered at p2, so the whole strip is computed with the new sets and
+// Coefficient sets of one camera and the x and y terms of the depth sums. The configuration
+// bus writes and reads the shadow sets, and a commit request waits until a strip's first pixel
+// is at p0, or until no strip is in progress, where that edge copies every shadow set into its
+// active set. The terms need no multipliers, because fed pixels arrive in raster order: for
+// each set and row, one register holds m0 * x and is cleared at x = 0 and stepped by m0 with
+// every other fed pixel, and one holds m1 * y + m3 and is loaded with m3 at (0, 0) and stepped
+// by m1 at the start of every other row. Terms, span select and the height coefficients all use
+// the sets in force after the p0 edge, so the whole strip is computed with the new sets and
 // every pixel before it with the old ones.
 module ovf_cam_coef #(
   parameter int COEF_SETS = 1
@@ -26,15 +29,14 @@ module ovf_cam_coef #(
   input  logic               p0_first,
   input  logic               commit_idle,
   input  logic [7:0]         p0_x,
+  input  logic [11:0]        p0_y,
 
-  // span check at p1
+  // span check and height coefficients of the selected set at p1, rows U, V, W
   output logic               span_ok,
-
-  // selected set at p2, rows U, V, W
-  output logic signed [19:0] coef_x [3],
-  output logic signed [19:0] coef_y [3],
   output logic signed [15:0] coef_height [3],
-  output logic signed [31:0] coef_const [3]
+
+  // m0 * x + m1 * y + m3 of the selected set at p2
+  output logic signed [33:0] depth_xy [3]
 );
 
   localparam int SPAN_REGISTER = 12;
@@ -203,18 +205,32 @@ module ovf_cam_coef #(
     end
   end
 
-  // span select on the spans in force after this edge
+  // sets in force after this edge
+  logic signed [19:0] next_x [COEF_SETS][3];
+  logic signed [19:0] next_y [COEF_SETS][3];
+  logic signed [31:0] next_const [COEF_SETS][3];
+  logic [7:0]         next_low [COEF_SETS];
+  logic [7:0]         next_high [COEF_SETS];
+
+  always_comb begin
+    for (int j = 0; j < COEF_SETS; j++) begin
+      for (int i = 0; i < 3; i++) begin
+        next_x[j][i] = copy ? shadow_x[j][i] : active_x[j][i];
+        next_y[j][i] = copy ? shadow_y[j][i] : active_y[j][i];
+        next_const[j][i] = copy ? shadow_const[j][i] : active_const[j][i];
+      end
+      next_low[j] = copy ? shadow_low[j] : active_low[j];
+      next_high[j] = copy ? shadow_high[j] : active_high[j];
+    end
+  end
+
+  // span select
   logic [COEF_SETS-1:0] in_span;
   logic [COEF_SETS-1:0] lowest_hit;
   logic [COEF_SETS-1:0] next_select;
 
   for (genvar j = 0; j < COEF_SETS; j++) begin : g_span
-    logic [7:0] low;
-    logic [7:0] high;
-
-    assign low = copy ? shadow_low[j] : active_low[j];
-    assign high = copy ? shadow_high[j] : active_high[j];
-    assign in_span[j] = (p0_x >= low) & (p0_x <= high);
+    assign in_span[j] = (p0_x >= next_low[j]) & (p0_x <= next_high[j]);
   end
 
   assign lowest_hit = in_span & (~in_span + COEF_SETS'(1));
@@ -232,41 +248,78 @@ module ovf_cam_coef #(
     end
   end
 
-  // set mux, one-hot
-  logic signed [19:0] selected_x [3];
-  logic signed [19:0] selected_y [3];
-  logic signed [15:0] selected_height [3];
-  logic signed [31:0] selected_const [3];
+  // terms of every set, stepped by the fed pixels
+  // A pixel at x = 0 clears the x terms and one at (0, 0) loads the row terms, so a strip
+  // start, an abandoned strip and a row counter that wraps all start them afresh.
+  logic               row_start;
+  logic               strip_start;
+  logic               term_clk;
+  logic signed [27:0] term_x [COEF_SETS][3];
+  logic signed [32:0] term_row [COEF_SETS][3];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      selected_x[i] = '0;
-      selected_y[i] = '0;
-      selected_height[i] = '0;
-      selected_const[i] = '0;
+  assign row_start = (p0_x == 8'd0);
+  assign strip_start = row_start & (p0_y == 12'd0);
+
+  ovf_clkgate u_term_gate (
+    .clk         (clk),
+    .enable      (p0_valid),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int j = 0; j < COEF_SETS; j++) begin
-        selected_x[i] = selected_x[i] | (active_x[j][i] & {20{select[j]}});
-        selected_y[i] = selected_y[i] | (active_y[j][i] & {20{select[j]}});
-        selected_height[i] = selected_height[i] | (active_height[j][i] & {16{select[j]}});
-        selected_const[i] = selected_const[i] | (active_const[j][i] & {32{select[j]}});
+        for (int i = 0; i < 3; i++) begin
+          term_x[j][i] <= '0;
+          term_row[j][i] <= '0;
+        end
+      end
+    end else begin
+      for (int j = 0; j < COEF_SETS; j++) begin
+        for (int i = 0; i < 3; i++) begin
+          if (row_start) begin
+            term_x[j][i] <= '0;
+          end else begin
+            term_x[j][i] <= term_x[j][i] + 28'(next_x[j][i]);
+          end
+          if (strip_start) begin
+            term_row[j][i] <= 33'(next_const[j][i]);
+          end else if (row_start) begin
+            term_row[j][i] <= term_row[j][i] + 33'(next_y[j][i]);
+          end
+        end
       end
     end
   end
 
-  // selected set at p2
+  // set mux, one-hot
+  logic signed [27:0] selected_x [3];
+  logic signed [32:0] selected_row [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      selected_x[i] = '0;
+      selected_row[i] = '0;
+      coef_height[i] = '0;
+      for (int j = 0; j < COEF_SETS; j++) begin
+        selected_x[i] = selected_x[i] | (term_x[j][i] & {28{select[j]}});
+        selected_row[i] = selected_row[i] | (term_row[j][i] & {33{select[j]}});
+        coef_height[i] = coef_height[i] | (active_height[j][i] & {16{select[j]}});
+      end
+    end
+  end
+
+  // x and y terms at p2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
-        coef_x[i] <= '0;
-        coef_y[i] <= '0;
-        coef_height[i] <= '0;
-        coef_const[i] <= '0;
+        depth_xy[i] <= '0;
       end
     end else begin
-      coef_x <= selected_x;
-      coef_y <= selected_y;
-      coef_height <= selected_height;
-      coef_const <= selected_const;
+      for (int i = 0; i < 3; i++) begin
+        depth_xy[i] <= 34'(selected_x[i]) + 34'(selected_row[i]);
+      end
     end
   end
 

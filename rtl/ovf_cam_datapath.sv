@@ -1,9 +1,9 @@
 // Core-clock datapath of the camera partition. A fed pixel at p0 selects the coefficient
-// set whose span holds its x, the set is registered with the pixel at p2, and the pixel is
-// projected into the camera window (p2 to p13). Its 2x2 footprint is read from the four
-// banks (address at p14, data at p16) and interpolated, and the sample is presented at
-// p23. The pipeline never stalls, and the markers that window control needs travel with
-// the pixel up to the bank read.
+// set whose span holds its x and steps the x and y terms of the depth sums, and the pixel is
+// projected into the camera window (p1 to p13). Its 2x2 footprint is read from the four banks
+// (address at p14, data at p16) and interpolated, and the sample is presented at p23. The
+// pipeline never stalls, and the markers that window control needs travel with the pixel up to
+// the bank read.
 module ovf_cam_datapath #(
   parameter int COEF_SETS = 1
 ) (
@@ -69,34 +69,15 @@ module ovf_cam_datapath #(
 
   // p1, held while no pixel arrives to keep the pipeline quiet
   logic [7:0]  x_p1;
-  logic [11:0] y_p1;
   logic [15:0] height_p1;
-  logic [7:0]  x_p2;
-  logic [11:0] y_p2;
-  logic [15:0] height_p2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_p1 <= '0;
-      y_p1 <= '0;
       height_p1 <= '0;
     end else if (p0_valid) begin
       x_p1 <= p0_x;
-      y_p1 <= p0_y;
       height_p1 <= p0_height;
-    end
-  end
-
-  // p2, with the selected set
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_p2 <= '0;
-      y_p2 <= '0;
-      height_p2 <= '0;
-    end else begin
-      x_p2 <= x_p1;
-      y_p2 <= y_p1;
-      height_p2 <= height_p1;
     end
   end
 
@@ -138,10 +119,8 @@ module ovf_cam_datapath #(
 
   // coefficients
   logic               span_ok;
-  logic signed [19:0] coef_x [3];
-  logic signed [19:0] coef_y [3];
   logic signed [15:0] coef_height [3];
-  logic signed [31:0] coef_const [3];
+  logic signed [33:0] depth_xy [3];
 
   ovf_cam_coef #(
     .COEF_SETS (COEF_SETS)
@@ -161,11 +140,10 @@ module ovf_cam_datapath #(
     .p0_first    (p0_first),
     .commit_idle (commit_idle),
     .p0_x        (p0_x),
+    .p0_y        (p0_y),
     .span_ok     (span_ok),
-    .coef_x      (coef_x),
-    .coef_y      (coef_y),
     .coef_height (coef_height),
-    .coef_const  (coef_const)
+    .depth_xy    (depth_xy)
   );
 
   // projection
@@ -177,13 +155,9 @@ module ovf_cam_datapath #(
     .clk         (clk),
     .rst_n       (rst_n),
     .in_ok       (valid_pipe[1] & win_row_ok & span_ok),
-    .x           (x_p2),
-    .y           (y_p2),
-    .height      (height_p2),
-    .coef_x      (coef_x),
-    .coef_y      (coef_y),
+    .height      (height_p1),
     .coef_height (coef_height),
-    .coef_const  (coef_const),
+    .depth_xy    (depth_xy),
     .out_ok      (proj_ok_p13),
     .u6          (u6_p13),
     .v6          (v6_p13)
