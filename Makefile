@@ -89,13 +89,25 @@ $(CAM_SYNTH)/synth.stamp: FORCE
 	$(call stage,$@,$(CAM_LIST) $(CAM_RTL) $(CAM_SDC_ALL) $(TOOL_FILES) -s "$(CAM_SLOW) $(CAM_LEFS) $(DONT_USE)", \
 	  $(call synthesize,ovf_cam,$(CAM_LIST),$(CAM_SDC),$(CAM_SYNTH),$(CAM_SLOW),$(CAM_LEFS),))
 
+# The top's own logic, synthesized with the partitions as black boxes and
+# without their timing, sizes the band under the partitions and so the
+# partition's outline.
+TOP_LOGIC      = $(BUILD)/synth/ovf_top_logic
+TOP_LOGIC_LIBS = $(CELL_SLOW) $(SRAM_DIR)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib
+TOP_LOGIC_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(LINE_BUFFER).lef
+
+$(TOP_LOGIC)/synth.stamp: FORCE
+	$(call stage,$@,rtl/ovf_top.f $(call list_files,rtl/ovf_top.f) $(wildcard constraints/ovf_top/*.sdc) $(TOOL_FILES) -s "$(TOP_LOGIC_LIBS) $(TOP_LOGIC_LEFS) $(DONT_USE)", \
+	  $(call synthesize,ovf_top,rtl/ovf_top.f,constraints/ovf_top/flow.sdc,$(TOP_LOGIC),$(TOP_LOGIC_LIBS),$(TOP_LOGIC_LEFS),ovf_cam))
+
 # Floorplan, macros, pins, scan flops and power grid
 # The flow reads the constraints through a wrapper, so that their own
 # 'source' lines find the files beside them.
-$(CAM)/stamps/floorplan.stamp: $(CAM_SYNTH)/synth.stamp FORCE
-	$(call stage,$@,$< scripts/floorplan.py $(CAM_CONFIG) $(CAM_SDC_ALL) $(CAM_HOOKS), \
+$(CAM)/stamps/floorplan.stamp: $(CAM_SYNTH)/synth.stamp $(TOP_LOGIC)/synth.stamp FORCE
+	$(call stage,$@,$< $(TOP_LOGIC)/synth.stamp scripts/floorplan.py $(CAM_CONFIG) $(CAM_SDC_ALL) $(CAM_HOOKS), \
 	  python3 scripts/floorplan.py partition --netlist $(CAM_SYNTH)/ovf_cam.v --top ovf_cam \
-	    $(addprefix --lef ,$(CAM_LEFS)) --out $(CAM)/floorplan; \
+	    $(addprefix --lef ,$(CAM_LEFS)) --top-netlist $(TOP_LOGIC)/ovf_top.v \
+	    $(addprefix --top-lef ,$(TOP_LOGIC_LEFS)) --out $(CAM)/floorplan; \
 	  mkdir -p $(CAM_RESULTS); \
 	  cp $(CAM_SYNTH)/ovf_cam.v $(CAM_RESULTS)/1_2_yosys.v; \
 	  echo "source $(abspath $(CAM_SDC))" > $(CAM_RESULTS)/1_2_yosys.sdc; \

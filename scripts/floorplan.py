@@ -19,16 +19,22 @@ PARTITIONS = ["u_cam_n", "u_cam_e", "u_cam_s", "u_cam_w"]
 HEIGHT_HANDSHAKE = ["hgt_valid", "hgt_first", "hgt_ready"]
 
 MARGIN = 17.5
-PARTITION_CORE_WIDTH = 1000.0
 UTILIZATION = 0.53
-LAYOUT_GROWTH = 0.15
+# Tree, hold, slew and antenna repair add cells after synthesis: release 1.1
+# routed 530,003 um2 of standard cells in the partition against 470,389
+# synthesized (scan flops counted), and 413,046 against 371,246 at the top.
+LAYOUT_GROWTH = 0.13
+TOP_LAYOUT_GROWTH = 0.12
+# The band under the partitions also carries the core-clock trunk and the
+# feed and sample buses of all four partitions, so its logic is planned at
+# less than the partition's utilization.
+BAND_UTILIZATION = 0.45
 HALO = 40.0
 # Each bank channel carries the address, data and collar nets of the two
 # banks facing it east on Metal3, the one horizontal layer under the banks'
 # blockage: about 195 nets, which an 86 um channel could not hold (run 04).
 BANK_CHANNEL = 150.0
 PARTITION_CHANNEL = 30.0
-TOP_BAND = 340.0
 # Rows between the partitions and the north edge of the top's core hold the
 # buffers of the camera ports, which sit straight above the partitions' link
 # pins. Without them the buffers went to the channels, and 430 nets crowded
@@ -180,22 +186,41 @@ def top_outline(block_width):
     return channel, core_width, core_height
 
 
+def band_needed(args):
+    """Band height under the partitions that the top's logic and line buffers need, per um of core width."""
+    lef = read_lef(args.top_lef)
+    _, instances = read_netlist(args.top_netlist, "ovf_top")
+    logic = [(master, name) for master, name in instances if master != PARTITION_MASTER]
+    area = cell_area(logic, lef, scanned=True)
+    line_buffer = lef[LINE_BUFFER_MASTER]
+    buffers = sum(1 for master, _ in logic if master == LINE_BUFFER_MASTER)
+    kept_out = buffers * (line_buffer["width"] + HALO) * (line_buffer["height"] + HALO)
+    needed = area["standard"] * (1 + TOP_LAYOUT_GROWTH) / BAND_UTILIZATION + kept_out
+    return needed, line_buffer["height"] + HALO, area["standard"]
+
+
 def partition(args):
     lef = read_lef(args.lef)
     ports, instances = read_netlist(args.netlist, args.top)
     # Every flop of the partition becomes a scan flop after the floorplan, 15 um2
     # larger, which is a seventh of the logic, so each is counted at its twin's size.
     area = cell_area(instances, lef, scanned=True)
+    if not args.top_netlist or not args.top_lef:
+        raise SystemExit("floorplan: the partition's outline needs --top-netlist and --top-lef")
+    band_area, band_floor, top_logic = band_needed(args)
+    bank = lef[BANK_MASTER]
 
     # Outline
-    # The core starts 1,000 um wide and widens until the top's 2:1 die
-    # leaves the band under the partitions its planned height.
+    # The die's area follows from the partition's width alone, so the core
+    # starts as narrow as the bank column allows and widens until the band
+    # that the 2:1 die leaves under it holds the top's logic and line buffers.
     needed = area["standard"] * (1 + LAYOUT_GROWTH) + area["macro"]
-    core_width = snap(PARTITION_CORE_WIDTH, SITE_WIDTH)
+    core_width = snap(bank["width"] + HALO, SITE_WIDTH, "up")
     while True:
         core_height = snap(needed / UTILIZATION / core_width, ROW_HEIGHT, "up")
-        band = top_outline(core_width + 2 * MARGIN_X)[2] - (core_height + 2 * MARGIN_Y)
-        if band >= TOP_BAND:
+        top_core = top_outline(core_width + 2 * MARGIN_X)
+        band = top_core[2] - LINK_STRIP_ROWS * ROW_HEIGHT - (core_height + 2 * MARGIN_Y)
+        if band >= max(band_floor, band_area / top_core[1]):
             break
         core_width = round(core_width + SITE_WIDTH, 3)
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
@@ -203,7 +228,6 @@ def partition(args):
 
     # Bank column on the west edge: e0 over channel A over e1, then o0 over
     # channel B over o1, each pair facing its channel.
-    bank = lef[BANK_MASTER]
     channel = snap(BANK_CHANNEL, ROW_HEIGHT, "up")
     back_gap = 2 * ROW_HEIGHT
     gaps = [channel, back_gap, channel, 0.0]
@@ -236,7 +260,9 @@ def partition(args):
         "die_um": [round(die[0], 3), round(die[1], 3)],
         "channel_um": channel,
         "planned_utilization": round(needed / (core_width * core_height), 4),
+        "top_logic_area_um2": round(top_logic, 1),
         "top_band_um": round(band, 2),
+        "top_band_needed_um": round(max(band_floor, band_area / top_core[1]), 2),
     }
     write_outputs(Path(args.out), die, core, macros, pins, figures)
 
@@ -330,6 +356,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--top-netlist", help="the top's own logic, for the partition's outline")
+    parser.add_argument("--top-lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     {"partition": partition, "top": top}[args.level](args)
