@@ -8,9 +8,9 @@ def = "build/ovf_cam/final/ovf_cam.def"
 gds = "build/ovf_cam/final/ovf_cam.gds"
 
 # The extra rules of the kit's DRC deck are left out, as a release run
-# leaves them out above 10,000 cells. Run alone (make drc-extra-cam) they
-# took 80 minutes on this layout and found nothing in any of their 862
-# rules (run 07).
+# leaves them out above 10,000 cells. Run alone (make drc-extra-cam) on the
+# filled GDS of release 1.1 they ended in 2,250 s and found nothing in any
+# of their 862 rules (run 09).
 [decks]
 extra_rules = false
 # the kit's density rules, on the filled GDS

@@ -9,8 +9,8 @@ gds = "build/ovf_top/final/ovf_top.gds"
 
 # The extra rules of the kit's DRC deck are left out, as a release run
 # leaves them out above 10,000 cells. Run alone (make drc-extra-top) on the
-# layout of run 06, four of their six parts found nothing, and the two
-# that hold the latch-up rules had not ended after several hours (run 07).
+# filled GDS of release 1.1 they ended in 3,760 s with no marker, the
+# latch-up rules included (run 09).
 [decks]
 extra_rules = false
 # the kit's density rules, on the filled GDS
