@@ -1,7 +1,9 @@
 // BIST collar of one two-port macro: drives its BIST pins and checks every read.
 // Commands are registered once, then turned into the macro's BIST pins from a
-// second register. Each read carries its expected value down a pipeline that
-// meets the word captured from B_DOUT, and a mismatch sets the sticky fail bit.
+// second register. Every bit of a March word takes one of two values, set by the
+// bit's parity, so the write data is held as those two values. Each read carries
+// its expected value down a pipeline that meets B_DOUT, and a mismatch sets the
+// sticky fail bit.
 module ovf_collar #(
   parameter int DATA_WIDTH = 32,
   parameter int ADDR_WIDTH = 9
@@ -73,14 +75,18 @@ module ovf_collar #(
   assign write_access = write_q && in_range;
   assign read_access = read_q && in_range;
 
-  // write data
-  logic [DATA_WIDTH-1:0] write_word;
+  // write data, bits with i & 1 = 0 and bits with i & 1 = 1
+  logic even_value;
+  logic odd_value;
 
-  assign write_word = {DATA_WIDTH{value_q}} ^ ({DATA_WIDTH{background_q}} & ({DATA_WIDTH{addr_q[0]}} ^ ODD_BITS));
+  assign even_value = value_q ^ (background_q & addr_q[0]);
+  assign odd_value = value_q ^ (background_q & ~addr_q[0]);
 
   // macro pins
   logic write_pin;
   logic read_pin;
+  logic even_din;
+  logic odd_din;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,7 +94,8 @@ module ovf_collar #(
       write_pin <= 1'b0;
       read_pin <= 1'b0;
       mem_a_addr <= '0;
-      mem_a_din <= '0;
+      even_din <= 1'b0;
+      odd_din <= 1'b0;
       mem_b_addr <= '0;
     end else begin
       mem_bist_en <= enable_q;
@@ -96,13 +103,16 @@ module ovf_collar #(
       read_pin <= read_access;
       if (write_access) begin
         mem_a_addr <= addr_q[ADDR_WIDTH-1:0];
-        mem_a_din <= write_word;
+        even_din <= even_value;
+        odd_din <= odd_value;
       end
       if (read_access) begin
         mem_b_addr <= addr_q[ADDR_WIDTH-1:0];
       end
     end
   end
+
+  assign mem_a_din = ({DATA_WIDTH{odd_din}} & ODD_BITS) | ({DATA_WIDTH{even_din}} & ~ODD_BITS);
 
   assign mem_a_men = write_pin;
   assign mem_a_wen = write_pin;
