@@ -115,7 +115,7 @@ $(CAM)/stamps/floorplan.stamp: $(CAM_SYNTH)/synth.stamp $(TOP_LOGIC)/synth.stamp
 
 # First placement, scan stitching and global placement
 $(CAM)/stamps/gplace.stamp: $(CAM)/stamps/floorplan.stamp FORCE
-	$(call stage,$@,$< $(CAM_CONFIG) flow/scripts/scan_stitch.tcl, \
+	$(call stage,$@,$< $(CAM_CONFIG) $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl tie_groups.tcl), \
 	  $(ORFS_CAM) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # Repair and detailed placement
@@ -379,7 +379,7 @@ $(TOP)/stamps/floorplan.stamp: $(TOP_SYNTH)/synth.stamp FORCE
 	  $(ORFS_TOP) do-1_synth do-floorplan)
 
 $(TOP)/stamps/gplace.stamp: $(TOP)/stamps/floorplan.stamp FORCE
-	$(call stage,$@,$< $(TOP_CONFIG) flow/scripts/scan_stitch.tcl, \
+	$(call stage,$@,$< $(TOP_CONFIG) $(addprefix flow/scripts/,first_placement.tcl scan_stitch.tcl tie_groups.tcl), \
 	  $(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(TOP)/stamps/place.stamp: $(TOP)/stamps/gplace.stamp FORCE

@@ -44,7 +44,18 @@ export SCAN_CHAINS = $(join $(addsuffix :,$(shell seq 0 23)),$(PARTITION_CHAINS)
                      24:core_clk 25:core_clk 26:core_clk 27:core_clk 28:apb_pclk
 export SCAN_END_EXCLUDE   = *stage1* *u_sync*
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
+
+# Ties
+# Constant pins share tie cells by location after the first placement, at
+# most the kit's fanout limit of 8 a cell within 9 um, instead of one cell a
+# pin. A bank's two tie-high pins of one bit lie 1.4 um apart and its four
+# tie-low pins within 8.5 um. Groups spanning two bits (30 um) put their
+# wires on the channels' Metal3 and left 24 overflowing tracks there.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_GROUP_SIZE         = 8
+export TIE_GROUP_SPAN         = 9
+export TIE_GROUP_CELLS        = sg13g2_tielo L_LO sg13g2_tiehi L_HI
 
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
