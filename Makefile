@@ -751,6 +751,50 @@ release:
 	echo "release: signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
 
 # ==============================================================================
+# Cells by unit
+# ==============================================================================
+
+# Each unit of both levels is synthesized alone, and each level once more with
+# every module kept, from the RTL of BREAKDOWN_SOURCE. The tables compare them
+# with the netlists and the layout stages of BUILD. Everything is written to
+# BREAKDOWN, so BUILD may be the build of another checkout.
+include tools/breakdown.mk
+
+BREAKDOWN_SOURCE ?= .
+BREAKDOWN        ?= $(BUILD)/breakdown
+BREAKDOWN_LEFS    = $(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef $(SRAM_DIR)/lef/$(LINE_BUFFER).lef $(CAM)/abstract/ovf_cam.lef
+BREAKDOWN_SCRIPT  = python3 scripts/cell_breakdown.py
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	@set -e; source=$(abspath $(BREAKDOWN_SOURCE)); out=$(abspath $(BREAKDOWN)); \
+	$(BREAKDOWN_SCRIPT) units --source $$source --out $$out/units; \
+	while read name level top list sdc boxes; do \
+	  echo "cell-breakdown: $$name"; \
+	  if [ $$level = cam ]; then \
+	    $(call synthesize,$$top,$$list,$$sdc,$$out/units/$$name,$(CAM_SLOW),$(CAM_LEFS),$$boxes); \
+	  else \
+	    $(call synthesize,$$top,$$list,$$sdc,$$out/units/$$name,$(TOP_SLOW),$(TOP_LEFS),$$boxes); \
+	  fi; \
+	done < $$out/units/units.tsv; \
+	echo "cell-breakdown: ovf_cam with every module kept"; \
+	$(call synthesize_kept,ovf_cam,$$out/units/ovf_cam.f,$$source/$(CAM_SDC),$$out/kept/ovf_cam,$(CAM_SLOW),$(CAM_LEFS),); \
+	echo "cell-breakdown: ovf_top with every module kept"; \
+	$(call synthesize_kept,ovf_top,$$out/units/ovf_top.f,$$source/$(TOP_SDC),$$out/kept/ovf_top,$(TOP_SLOW),$(TOP_LEFS),ovf_cam); \
+	for level in ovf_cam ovf_top; do \
+	  mkdir -p $$out/layout/$$level; \
+	  for stage in $$($(BREAKDOWN_SCRIPT) stages); do \
+	    export DEF_ODB=$(abspath $(BUILD))/$$level/results/ihp-sg13g2/$$level/base/$$stage.odb \
+	      DEF_FILE=$$out/layout/$$level/$$stage.def; \
+	    $(call layout,flow/scripts/write_def.tcl,$$out/layout/$$level/$$stage.log); \
+	  done; \
+	done; \
+	$(BREAKDOWN_SCRIPT) synthesis --build $(BUILD) --breakdown $$out $(addprefix --lef ,$(BREAKDOWN_LEFS)) \
+	  --out $$out/synthesis.md; \
+	$(BREAKDOWN_SCRIPT) layout --build $(BUILD) --stages $$out/layout $(addprefix --lef ,$(BREAKDOWN_LEFS)) \
+	  --out $$out/layout.md
+
+# ==============================================================================
 # Continuous integration and cleaning
 # ==============================================================================
 
