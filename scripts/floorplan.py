@@ -182,7 +182,12 @@ def top_outline(block_width):
     """Channel, core width and core height of the 2:1 top for partitions this wide."""
     channel = snap(PARTITION_CHANNEL, SITE_WIDTH, "down")
     core_width = snap(4 * block_width + 3 * channel, SITE_WIDTH, "up")
-    core_height = snap((core_width + 2 * MARGIN_X) / 2 - 2 * MARGIN_Y, ROW_HEIGHT)
+    # The rows start in R0 at the bottom, and the top row's upper rail must be
+    # VSS, since the grid's TopMetal1 from the north lanes reaches VDD only
+    # below the lanes: the row count is even.
+    rows = ((core_width + 2 * MARGIN_X) / 2 - 2 * MARGIN_Y) / ROW_HEIGHT
+    even_rows = 2 * round(rows / 2)
+    core_height = round(even_rows * ROW_HEIGHT, 3)
     return channel, core_width, core_height
 
 
