@@ -50,6 +50,8 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export TIE_GROUP_SIZE         = 8
 export TIE_GROUP_SPAN         = 9
 export TIE_GROUP_CELLS        = sg13g2_tielo L_LO sg13g2_tiehi L_HI
+export TIE_GROUP_BUFFERS      = sg13g2_buf_*
+export TIE_GROUP_INVERTERS    = sg13g2_inv_*
 
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl

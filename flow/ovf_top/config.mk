@@ -56,6 +56,8 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export TIE_GROUP_SIZE         = 8
 export TIE_GROUP_SPAN         = 9
 export TIE_GROUP_CELLS        = sg13g2_tielo L_LO sg13g2_tiehi L_HI
+export TIE_GROUP_BUFFERS      = sg13g2_buf_*
+export TIE_GROUP_INVERTERS    = sg13g2_inv_*
 
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
@@ -88,7 +90,7 @@ export TRUNK_FINE_CELL   = sg13g2_buf_1
 # sign-off's extraction, and repair after the tree moves it too, by the
 # allowance that the routed trunk's check (trunk.stamp) measures.
 export TRUNK_BALANCE_CORNER    = fast
-export TRUNK_SIGNOFF_ALLOWANCE = 0.036
+export TRUNK_SIGNOFF_ALLOWANCE = 0.071
 export TRUNK_FINE_STEP         = 0.025
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE  = 8

@@ -41,38 +41,74 @@ proc split_loads {loads size span} {
   return $groups
 }
 
-# TIE_GROUP_CELLS lists each tie cell with its output pin
-array set tie_output $::env(TIE_GROUP_CELLS)
+# TIE_GROUP_CELLS gives the tie-low cell and its pin, then the tie-high cell
+# and its pin.
+lassign $::env(TIE_GROUP_CELLS) low_cell low_pin high_cell high_pin
+set tie_master [list [[ord::get_db] findMaster $low_cell] [[ord::get_db] findMaster $high_cell]]
+set tie_pin [list $low_pin $high_pin]
 set ties {}
 foreach inst [$block getInsts] {
-  if {[info exists tie_output([[$inst getMaster] getName])]} {
-    lappend ties $inst
+  set name [[$inst getMaster] getName]
+  if {$name eq $low_cell} {
+    lappend ties [list $inst 0]
+  } elseif {$name eq $high_cell} {
+    lappend ties [list $inst 1]
   }
 }
 
-set created 0
-set removed 0
-foreach tie $ties {
-  set master [$tie getMaster]
-  set output $tie_output([$master getName])
-  set net [[$tie findITerm $output] getNet]
-  if {$net eq "NULL"} continue
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term getInst] eq $tie} continue
-    lassign [$term getAvgXY] found x y
-    if {!$found} {
-      set location [[$term getInst] getLocation]
-      lassign $location x y
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
     }
-    lappend loads [list $term [expr {int($x)}] [expr {int($y)}]]
   }
-  if {[llength $loads] <= 1} continue
-  if {[llength [$net getBTerms]] > 0} {
-    utl::error FLW 960 "Tie groups: [$net getName] reaches a port."
-  }
+  return "NULL"
+}
 
-  foreach group [split_loads $loads $group_size $group_span] {
+# Loads of each constant, through the buffers and inverters that repair put
+# behind the ties before placement, which then go
+set loads {{} {}}
+set dropped {}
+foreach entry $ties {
+  lassign $entry tie value
+  lappend dropped $tie
+  set queue [list [list [output_net $tie] $value]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net value
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      utl::error FLW 960 "Tie groups: [$net getName] reaches a port."
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match $::env(TIE_GROUP_BUFFERS) $master]} {
+        lappend dropped $inst
+        lappend queue [list [output_net $inst] $value]
+        continue
+      }
+      if {[string match $::env(TIE_GROUP_INVERTERS) $master]} {
+        lappend dropped $inst
+        lappend queue [list [output_net $inst] [expr {1 - $value}]]
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      lset loads $value end+1 [list $term [expr {int($x)}] [expr {int($y)}]]
+    }
+  }
+}
+
+# One tie cell a group
+set created 0
+foreach value {0 1} {
+  set master [lindex $tie_master $value]
+  set pin [lindex $tie_pin $value]
+  foreach group [split_loads [lindex $loads $value] $group_size $group_span] {
     set sum_x 0
     set sum_y 0
     foreach load $group {
@@ -82,7 +118,7 @@ foreach tie $ties {
     }
     set cell [odb::dbInst_create $block $master tie_group_$created]
     set group_net [odb::dbNet_create $block tie_group_net_$created]
-    [$cell findITerm $output] connect $group_net
+    [$cell findITerm $pin] connect $group_net
     foreach load $group {
       set term [lindex $load 0]
       $term disconnect
@@ -94,9 +130,14 @@ foreach tie $ties {
     $group_net setDoNotTouch 1
     incr created
   }
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $net
-  incr removed
+}
+
+foreach inst $dropped {
+  set net [output_net $inst]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
 }
 global_connect
-utl::info FLW 961 "Tie groups: $removed tie nets split into $created ties of at most $group_size pins within $::env(TIE_GROUP_SPAN) um."
+utl::info FLW 961 "Tie groups: [llength $ties] tie cells and [expr {[llength $dropped] - [llength $ties]}] buffers behind them replaced by $created ties of at most $group_size pins within $::env(TIE_GROUP_SPAN) um."
