@@ -679,6 +679,7 @@ bist-netlist-fault:
 
 include tests/scan/scan.mk
 include tests/unit/unit.mk
+include formal/formal.mk
 include checks/layout.mk
 include checks/power.mk
 include checks/timing.mk
@@ -834,7 +835,7 @@ test-floorplan: $(CAM)/stamps/def.stamp
 
 # Every step runs in order, and a failed one fails the target. With make -k
 # the later steps still run.
-CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
+CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
 KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
 
 ci:
