@@ -12,7 +12,8 @@ read_db $::env(VIEWS_ODB)
 proc instances {file} {
   set stream [open $file r]
   set found {}
-  foreach {line master name} [regexp -all -inline -line {^\s*(\S+)\s+(\S+)\s*\(} [read $stream]] {
+  # Blanks only, since \s would run over line ends into port lists
+  foreach {line master name} [regexp -all -inline -line {^[ \t]*(\S+)[ \t]+(\S+)[ \t]*\(} [read $stream]] {
     if {$master ne "module"} {
       dict set found [string trimleft $name \\] $master
     }
