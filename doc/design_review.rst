@@ -9,7 +9,9 @@ The specification that came out of both, with strip numbers and the window
 protocol's model, was reviewed again in the same way (T1 to T13). The
 signed-off layouts of run 06 and the hand-off were reviewed in turn (C1 to
 C7). C8 to C12 are faults of the release 1.0 hand-off and its checks that
-came up in the work on release 1.1, each with its failing case.
+came up in the work on release 1.1, each with its failing case. The plan for
+release 2.0, which recovers area with the same function, was reviewed
+against the specification and release 1.1's RTL (A1 to A5).
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -282,3 +284,28 @@ plusargs (tb/README.rst describes them).
      - moderate
      - The check finds rows that carry more than their nodes pass on, judges the rails' layer on a line model of each rail (stacks at the solver's voltages, the rail's own resistance, each cell's power at its pin), and fails on such a row off the rails. The top reads 0.569 and the partition 0.265; the rails' own rise, which the solver's drop leaves out, is at most 0.81 mV.
      - ``make current-density-cam``, ``make current-density-top``, ``make test-power-checks`` (run 09)
+   * - A1
+     - A pending commit is copied with a strip's first fed pixel when it reaches the partition one cycle before that pixel. A row term loaded with ``m[i][3]`` from the active set at that pixel takes the old constant while the x and row terms then step with the new set, so every pixel of the strip is off by the difference of the two constants, and nothing flags it.
+     - serious
+     - The first pixel's loads, like every step and the span select, take the sets in force after that edge (the shadow set when the copy happens with the pixel). A formal proof leaves configuration writes and commits free in every cycle and compares with release 1.1's coefficient registers at p2.
+     - ``make formal`` and ``make formal-faults`` (the row term loaded from the old active set fails the proof)
+   * - A2
+     - No run of the locked testbench has a commit that lands one core cycle before a first fed pixel, since every commit in its runs is copied while the partition is idle, so a wrong load of A1 passes all its runs.
+     - moderate
+     - The testbench stays locked. The case is covered by the proof of A1 and by a unit test of the partition's datapath outside the locked files, with that commit and span boundaries at ``COEF_SETS`` = 3, checked against the model.
+     - ``make test-datapath``, ``make test-datapath-fault`` (both planted faults fail it)
+   * - A3
+     - A change was to be kept only if synthesis and placement showed fewer cells at no worse slack than release 1.1. The tree, hold, tie and antenna repair add about 5,800 cells a partition after placement, and a slack bar of release 1.1's +0.705 ns rejects changes that still close.
+     - moderate
+     - A change is judged on its unit's synthesized cells and on placed slack at the slow corner against the period, within about 5%, and the set on the routed count.
+     - run 10's table of changes
+   * - A4
+     - Narrowing pipeline registers to the bits read later saves nothing: release 1.1's projection already keeps only those bits, and the normal's delay line of 14 stages of 29 bits is its chain's narrowest point.
+     - minor
+     - Registers are cut only where the measured breakdown shows flops that hold no more information than fewer would. The BIST collars' write words, 32 or 16 registers holding two values, are the case found.
+     - run 10's breakdown
+   * - A5
+     - The plan froze the new outlines at the end of the job, while the requirements put the outline into the limits at RTL freeze.
+     - moderate
+     - The 2.0 RTL is frozen first, the first full pass measures the outlines, and they join the locked limits as die area goals before closure.
+     - run 11 and the locked limits
