@@ -137,6 +137,25 @@ projective matrix can be scaled freely, software scales it so that W = P_2 /
 2^16 lies in [1, 2) wherever the camera sees the strip. The sample is invalid
 unless ``2^16 <= P_2 < 2^17``.
 
+Only the height terms ``m[i][2]*h`` are multiplied. The fed pixels of a row
+have x from 0 to 255 in order, and y counts the rows of the strip from 0, so
+the x and y terms are stepped along the raster instead. For each set j and
+row i, one register holds ``m[i][0]*x``: it is cleared by a pixel at x = 0
+and grows by ``m[i][0]`` with every other fed pixel. A second register holds
+``m[i][1]*y + m[i][3]``: it is loaded with ``m[i][3]`` by the pixel at (0, 0)
+and grows by ``m[i][1]`` with the first pixel of every later row. Every set
+steps with every fed pixel, whichever set the pixel selects, so the cost
+grows with ``COEF_SETS``. The steps use the sets in force after the edge
+that takes the pixel into p0's register stage, as the span select does, so
+a commit copied with a strip's first pixel gives the whole strip the new
+sets. Example: with ``m[0][0] = 3``, ``m[0][1] = -2`` and ``m[0][3] = 100``,
+pixel (2, 1) finds 6 in the x register and 98 in the row register. The
+registers are exact only because the top feeds in raster order and a commit
+is copied only with a first pixel or while no strip is in progress. A formal
+proof (``make formal``) shows that both hold for every feed the top can
+produce and that the sums equal the products of release 1.1 at every fed
+pixel.
+
 Reciprocal
 ~~~~~~~~~~
 
@@ -570,29 +589,39 @@ link pins.
 Partition utilization (cells, taps and macros over the core) is 53% on the
 routed partition. The banks take 4 x 150,650 = 602,600 um2, so the core area
 is the routed cell area plus 602,600 um2, divided by 0.53. The floorplan
-script counts each flop at its scan twin's size and adds a share for the tree
-and repair. The core starts 1,000 um wide, so that the bank column (685.49 um
-plus halos) leaves an east strip for the logic, and is widened until the 2:1
-top keeps a band of about 340 um under the partitions. With the first placed
-cell area (about 507,000 um2) that gives a partition core of 1112.16 x 1942.92
-um on the row grid, with an east strip of about 428 um.
+script counts each flop at its scan twin's size and adds the share that the
+tree and repair added in release 1.1 (13% of the synthesized cells in the
+partition, 12% at the top). The kit has no tap cells.
 
-The outline was measured on the first full pass (run 06) and is now frozen.
-The routed partition's cells, taps and banks fill 52.4% of its core
-(1,132,603 of 2,160,838 um2), within a point of the 53% target, so the
-outline stands as the floorplan script draws it. The die areas are:
+The die's area depends only on the partition's width: four partitions, three
+channels of 29.76 um and the margins make the die width, and the die height
+is half of it. The partition is therefore made as narrow and tall as the band
+under it allows. Its core starts at the bank column's width plus a halo and
+widens in steps of a site until the band that the 2:1 top leaves under the
+partitions (below the four rows of port buffers) holds the top's logic and
+the line buffers. The top's logic is taken from a synthesis of the top with
+the partitions as black boxes, and is planned at 45% of the band's area
+outside the line buffers and their halos, below the partition's 53% because
+the band also carries the core-clock trunk and the feed and sample buses of
+all four partitions. The band must also be at least as tall as a line buffer
+and its halo (177 um). The top's core holds an even number of rows, so that
+the top row's upper rail is VSS, as the grid at the north edge needs.
+
+Release 1.1's outline came from the same rule with a fixed band of about
+340 um and is kept in its commit (5e99e98). For release 2.0 the outline is
+measured on the first full pass of the frozen RTL (run 11) and then frozen:
 
 ==========  ====================  ==============
 level       die (um)              area (um2)
 ==========  ====================  ==============
-ovf_cam     1147.68 x 1980.72     2,273,233
-ovf_top     4715.52 x 2358.72     11,122,589
+ovf_cam     1074.72 x 1908.90     2,051,533
+ovf_top     4423.68 x 2215.08     9,798,866
 ==========  ====================  ==============
 
-The top's die follows from the partition: four partitions and three
-channels of 29.76 um make the core 4680.0 um wide, and the 2:1 outline then
-leaves a band of 325.08 um under the partitions and the rows for the port
-buffers.
+On the frozen RTL the partition's core is 1039.20 x 1871.10 um, its routed
+cells, taps and banks fill 52.83% of it, and the band under the partitions
+is 253.26 um against the 246.27 um that the top's logic and line buffers
+need (run 11).
 
 Inside ``ovf_cam`` the banks form a column along the west side in two
 face-to-face pairs, so that each channel serves two pin edges: ``bank_e0``
@@ -746,8 +775,21 @@ pending strip at any moment, which covers every limit).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 72e3411, the last change to ``rtl/``. The first
-full pass (run 06) took both levels through routing, repair and sign-off,
-and none of its findings called for a change of the RTL. A later change to the RTL needs a reason
-from a report, a review or a failing test, and that reason goes into its
-commit message.
+Release 1.1's RTL was frozen at commit 72e3411. The first full pass of
+that RTL (run 06) took both levels through routing, repair and sign-off,
+and none of its findings called for a change of the RTL.
+
+RTL freeze 2.0 is at commit 102f47b, the last change to ``rtl/``. It holds
+two changes against release 1.1: the x and y terms of the depth sums
+stepped along the raster (commit e9b8bfb) and the BIST collars' write words
+held as their two parity values (commit 102f47b). At that RTL the locked
+testbench passes unchanged (12 runs), and sign-off's bench, coverage and
+mutant checks pass at both levels (``make ci MUTANTS=1`` at commit
+acfcf51); the unit test of the partition's
+datapath passes at ``COEF_SETS`` 3 and 1 (``make test-datapath``); and the
+formal proof of the depth terms passes at ``COEF_SETS`` 1 and 3 (``make
+formal``). Each planted fault fails the unit test and the proof (``make
+test-datapath-fault``, ``make formal-faults``). The first full pass on the
+new outlines is run 11. A later change to the RTL needs a reason from a
+report, a review or a failing test, and that reason goes into its commit
+message.
