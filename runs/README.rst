@@ -172,3 +172,30 @@ lines, the cause and what followed.
      - 0
      - 0
      - 413,050 (26,062 cells, fill and decap aside)
+   * - `10 cells by unit <10_cells_by_unit.rst>`_
+     - both
+     - release 1.1 measured
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,246 and 25,990 cells, fill and decap aside
+   * - `11 first full pass of release 2.0 <11_first_pass_2_0.rst>`_
+     - ovf_cam
+     - sign-off
+     - +0.786
+     - 0
+     - +0.106 (fast)
+     - 2
+     - 0
+     - 424,720 (24,345 cells, fill and decap aside)
+   * - `11 first full pass of release 2.0 <11_first_pass_2_0.rst>`_
+     - ovf_top
+     - sign-off
+     - +0.370 (flow, routed)
+     - 0
+     - +0.111 (fast, flow)
+     - 7
+     - 0 (router); sign-off DRC unfinished
+     - 25,663 cells, fill and decap aside

@@ -89,10 +89,12 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # Supply enters at three TopMetal2 taps per rail on the north edge and three
-# on the south edge, at about W/6, W/2 and 5W/6
+# on the south edge, at about W/6, W/2 and 5W/6: the tap straps that the
+# grid script draws to the die's edges, 3.815 um inside the north edge and
+# on the south edge stripe, for the outline of run 11
 [power]
-sources.VDD = [["TopMetal2", 772.620, 2354.905], ["TopMetal2", 772.620, 7.500], ["TopMetal2", 2373.640, 2354.905], ["TopMetal2", 2373.640, 7.500], ["TopMetal2", 3926.940, 2354.905], ["TopMetal2", 3926.940, 7.500]]
-sources.VSS = [["TopMetal2", 810.420, 2354.905], ["TopMetal2", 810.420, 7.500], ["TopMetal2", 2341.880, 2354.905], ["TopMetal2", 2341.880, 7.500], ["TopMetal2", 3964.740, 2354.905], ["TopMetal2", 3964.740, 7.500]]
+sources.VDD = [["TopMetal2", 772.620, 2211.265], ["TopMetal2", 772.620, 7.500], ["TopMetal2", 2227.720, 2211.265], ["TopMetal2", 2227.720, 7.500], ["TopMetal2", 3708.060, 2211.265], ["TopMetal2", 3708.060, 7.500]]
+sources.VSS = [["TopMetal2", 734.820, 2211.265], ["TopMetal2", 734.820, 7.500], ["TopMetal2", 2195.960, 2211.265], ["TopMetal2", 2195.960, 7.500], ["TopMetal2", 3670.260, 2211.265], ["TopMetal2", 3670.260, 7.500]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
