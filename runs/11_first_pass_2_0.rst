@@ -11,8 +11,8 @@ the same cell counts and figures at every stage. Both levels then went
 through ``signoff run`` (without ``--release``, with ``--record``, four jobs
 each, side by side), and every own check was run on them except the top's
 current density and the summed drop, which need the top's ir run. The
-partition's sign-off passed; the top's had not ended when the session
-closed.
+partition's sign-off passed; the top's failed on three checks, for
+reasons of configuration and run order that are given below.
 
 Outlines
 --------
@@ -86,15 +86,15 @@ Sign-off and own checks
      - top
    * - ``signoff run`` (``--record``, no release bars)
      - SIGNOFF PASS, 29 checks, 2,662 s
-     - not finished at the end of the session: 27 checks passed, ir and lvs
-       ended in ERROR (see below), drc was still running its density part
+     - SIGNOFF FAIL, 27 passed, failed ir, lvs and levels (below), 9,631 s;
+       drc with the density deck passed in 9,620 s
    * - setup (slow) / hold (fast)
      - +0.786 / +0.106 ns
-     - +0.370 / +0.111 ns (the flow's routed figures; the sign-off slack
-       check passed)
+     - +0.147 / +0.108 ns
    * - power at the workload
      - 31.5 mW (release 1.1: 37.6)
-     - power check passed
+     - 31.4 mW, the top's own cells (the partitions only as their Liberty
+       states)
    * - static drop VDD / VSS
      - 0.08% / 0.05%
      - not run (ir ended in ERROR)
@@ -146,12 +146,12 @@ What fails, by class
   ir,lvs`` was started on the same layout; the current-density and
   summed-drop checks of the top wait for it.
 * Order of the runs: the top's ``lvs`` check ended in ERROR on ``ovf_cam``
-  (nothing shows that the macro is clean), because the two sign-offs ran
-  side by side and the partition's had not yet passed when the top's LVS
-  ran. ``make signoff`` runs them one after the other.
-* The top's ``drc`` check (the kit's main decks took 5,717 s) was still
-  running its density part at the end of the session, so the top has no
-  verdict from this run.
+  (nothing shows that the macro is clean) and its ``levels`` check failed
+  (no run of its own has judged the partition's GDS), because the two
+  sign-offs ran side by side and the partition's had not passed when the
+  top's began. ``make signoff`` runs them one after the other. A run of the
+  top's ``--only ir,lvs`` on the corrected configuration had not ended when
+  the session closed.
 * Cell count at the top: 1.3% below release 1.1 against an aim of 10%.
 
 Limits on the cell count

@@ -193,9 +193,9 @@ lines, the cause and what followed.
    * - `11 first full pass of release 2.0 <11_first_pass_2_0.rst>`_
      - ovf_top
      - sign-off
-     - +0.370 (flow, routed)
+     - +0.147
      - 0
-     - +0.111 (fast, flow)
+     - +0.108 (fast)
      - 7
-     - 0 (router); sign-off DRC unfinished
-     - 25,663 cells, fill and decap aside
+     - 0
+     - 409,030 (25,663 cells, fill and decap aside)

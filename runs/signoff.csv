@@ -16,16 +16,16 @@ ovf_cam,timed_endpoints,43706
 ovf_cam,wire_length_um,1.25233e+06
 ovf_top,bench_fused_mpixel_per_s,102.407
 ovf_top,bench_latency_max_cycles,332
-ovf_top,cell_area_um2,412934
-ovf_top,core_area_um2,1.08619e+07
-ovf_top,die_area_um2,1.11226e+07
-ovf_top,excepted_endpoints,13796
+ovf_top,cell_area_um2,409026
+ovf_top,core_area_um2,9.55425e+06
+ovf_top,die_area_um2,9.79881e+06
+ovf_top,excepted_endpoints,13684
 ovf_top,exceptions,18
-ovf_top,hold_slack_ns,0.107241
+ovf_top,hold_slack_ns,0.108454
 ovf_top,max_delays_ns,48.68
 ovf_top,period_ns,8.68
-ovf_top,power_mw,181.567
-ovf_top,setup_slack_ns,0.526833
-ovf_top,synth_cells,20996
-ovf_top,timed_endpoints,41502
-ovf_top,wire_length_um,1.79312e+06
+ovf_top,power_mw,31.4117
+ovf_top,setup_slack_ns,0.147383
+ovf_top,synth_cells,20974
+ovf_top,timed_endpoints,41166
+ovf_top,wire_length_um,1.81428e+06
