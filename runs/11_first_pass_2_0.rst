@@ -150,8 +150,9 @@ What fails, by class
   (no run of its own has judged the partition's GDS), because the two
   sign-offs ran side by side and the partition's had not passed when the
   top's began. ``make signoff`` runs them one after the other. A run of the
-  top's ``--only ir,lvs`` on the corrected configuration had not ended when
-  the session closed.
+  top's ``--only ir,lvs`` on the corrected configuration solved VDD's grid
+  from the new taps and was then stopped at the end of the session, before
+  VSS and LVS, so it gives no verdict.
 * Cell count at the top: 1.3% below release 1.1 against an aim of 10%.
 
 Limits on the cell count
