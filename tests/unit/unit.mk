@@ -12,7 +12,7 @@ UNIT_RTL    = $(addprefix rtl/,ovf_clkgate.sv ovf_mul.sv ovf_lerp.sv ovf_cam_pro
 UNIT_GATE   = tb/models/sg13g2_slgcp_1.sv
 UNIT_SETS  ?= 3 1
 UNIT_SEED  ?= 1
-UNIT_FAULTS ?= coef_row_term_old_set coef_x_term_not_cleared
+UNIT_FAULTS ?= coef_row_term_old_set coef_x_term_not_cleared coef_shadow_const_bit
 
 # UNIT_VERILATOR=1 builds the testbench in Verilator as tb/run.sh does, instead
 # of the project's simulator
