@@ -9,10 +9,12 @@ as narrow as the band under it allows, and the band holds the top's logic
 at 45% with the line buffers and their halos. A second clean build gave
 the same cell counts and figures at every stage. Both levels then went
 through ``signoff run`` (without ``--release``, with ``--record``, four jobs
-each, side by side), and every own check was run on them except the top's
-current density and the summed drop, which need the top's ir run. The
-partition's sign-off passed; the top's failed on three checks, for
-reasons of configuration and run order that are given below.
+each, side by side). The partition's sign-off passed; the top's failed on
+three checks, for reasons of configuration and run order that are given
+below. With the configuration corrected (commit d9c3e9b) and the
+partition's run passed, the top's sign-off ran again on the same layout
+(``make signoff-top RECORD=1 SIGNOFF_JOBS=8``) and passed. Every own check
+then ran on the signed-off layouts and netlists of both levels.
 
 Outlines
 --------
@@ -86,24 +88,27 @@ Sign-off and own checks
      - top
    * - ``signoff run`` (``--record``, no release bars)
      - SIGNOFF PASS, 29 checks, 2,662 s
-     - SIGNOFF FAIL, 27 passed, failed ir, lvs and levels (below), 9,631 s;
-       drc with the density deck passed in 9,620 s
+     - first run SIGNOFF FAIL, 27 passed, failed ir, lvs and levels
+       (below), drc with the density deck passed in 9,620 s at four jobs;
+       second run SIGNOFF PASS, 30 checks, drc in 4,032 s at eight jobs
    * - setup (slow) / hold (fast)
      - +0.786 / +0.106 ns
      - +0.147 / +0.108 ns
    * - power at the workload
      - 31.5 mW (release 1.1: 37.6)
-     - 31.4 mW, the top's own cells (the partitions only as their Liberty
-       states)
+     - 157.6 mW for the die, each partition with the 31.54 mW of its own
+       run (the first run, before the partition had passed, gave the top's
+       own 31.4 mW alone)
    * - static drop VDD / VSS
      - 0.08% / 0.05%
-     - not run (ir ended in ERROR)
+     - 0.386% / 0.534% (at most 1%), from the six TopMetal2 taps a rail
    * - current density at 1.25 times the workload
      - 0.269 of the derated limit (VDD rail, rail model)
-     - not run (needs the top's ir run)
-   * - summed drop
+     - 0.587 of the derated limit (VSS Metal1 rail beside the band's
+       middle, rail model); worst via TopVia1 at 0.304
+   * - summed drop at 1.25 times the workload
      - 
-     - not run (needs the top's ir run)
+     - VDD 6.961 mV, VSS 8.687 mV, against 24 mV (0.362 of it)
    * - scan shift, final netlists
      - 6 chains of 287 to 638 flops
      - 29 chains of 92 to 741 flops; the planted broken chain fails
@@ -138,22 +143,78 @@ What fails, by class
   hold 0.121 ns more than flat timing on each partition's ``quiesce_ack``
   output into the BIST controller at the fast corner (for example 0.510
   against 0.389 ns at ``u_cam_e``), against a tolerance of 0.10 ns. Release
-  1.1 read 0.098 ns there. It stands in tb/pending.
+  1.1 read 0.098 ns there. The delay calculation of both views on that path
+  (``report_dcalc`` on the top's ``_35266_``, the ``sg13g2_and4_1`` that
+  joins the four partitions' ``bist_quiesce_ack``) shows the cause: flat,
+  the timer finds the inputs switching together and takes 0.098 ns off the
+  gate's falling delay (0.049 against 0.142 ns); with the partitions as
+  Liberty models it does not. The rest of the difference, about 0.04 ns,
+  is common to every output of the partition. It stands in tb/pending.
+* Mutants, top: the top's mutant check passed with five survivors. Three
+  are of the kinds that tb/README.rst argues, and ``p0_first`` without
+  reset is now argued there too. The fifth, bit 6 of set 0's second
+  constant read as 0 from the shadow set in the cycle of a copy, changes
+  the samples only when a commit is copied with a strip's first fed pixel,
+  which the locked runs never do. The datapath unit test kills it at both
+  values of ``COEF_SETS`` (tests/cases/coef_shadow_const_bit.sed), and it
+  stands in tb/pending.
 * Configuration: the top's ``ir`` check ended in ERROR, because the supply
   taps in ``[power] sources`` of signoff/ovf_top.toml were release 1.1's
   (``TopMetal2 at (772.62, 2354.905) lies on no wire of VDD``). They now
-  follow the grid script's taps on the new outline, and a run of ``--only
-  ir,lvs`` was started on the same layout; the current-density and
-  summed-drop checks of the top wait for it.
+  follow the grid script's taps on the new outline, and the second run's
+  ir check passed on them.
 * Order of the runs: the top's ``lvs`` check ended in ERROR on ``ovf_cam``
   (nothing shows that the macro is clean) and its ``levels`` check failed
   (no run of its own has judged the partition's GDS), because the two
   sign-offs ran side by side and the partition's had not passed when the
-  top's began. ``make signoff`` runs them one after the other. A run of the
-  top's ``--only ir,lvs`` on the corrected configuration solved VDD's grid
-  from the new taps and was then stopped at the end of the session, before
-  VSS and LVS, so it gives no verdict.
+  top's began. ``make signoff`` runs them one after the other, and the
+  second run of the top, after the partition's had passed, passed lvs and
+  levels.
 * Cell count at the top: 1.3% below release 1.1 against an aim of 10%.
+
+Top's second sign-off run
+-------------------------
+
+The check lines of ``signoff run`` on ``ovf_top`` (``--record``, eight
+jobs), as it printed them; each time is that check's own:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 62 s
+   PASS  antenna      1 of 1 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  bench        21 of 21 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 146 s
+   PASS  crossings    13 of 13 items passed, 148 s
+   PASS  parasitics   3 of 3 items passed, 187 s
+   PASS  electrical   37 of 37 items passed, 198 s
+   PASS  slack        90 of 90 items passed, 211 s
+   PASS  corners      18 of 18 items passed, 216 s
+   PASS  power        9 of 9 items passed, 407 s
+   PASS  macros       11 of 11 items passed, 410 s
+   PASS  gatesim      24 of 24 items passed, 847 s
+   PASS  clocks       44 of 44 items passed, 886 s
+   PASS  exceptions   3 of 3 items passed, 1013 s
+   PASS  constrained  33 of 33 items passed, 1013 s
+   PASS  coverage     3 of 3 items passed, 1032 s
+   PASS  sdc          44 of 44 items passed, 1195 s
+   PASS  ir           2 of 2 items passed, 1552 s
+   PASS  routing      6 of 6 items passed, 1634 s
+   PASS  rtl          7 of 7 items passed, 1675 s
+   PASS  lvs          11 of 11 items passed, 1962 s
+   PASS  mutants      2 of 2 items passed, 2153 s
+   PASS  drc          3 of 3 items passed, 4032 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ovf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Limits on the cell count
 ------------------------

@@ -24,7 +24,7 @@ ovf_top,exceptions,18
 ovf_top,hold_slack_ns,0.108454
 ovf_top,max_delays_ns,48.68
 ovf_top,period_ns,8.68
-ovf_top,power_mw,31.4117
+ovf_top,power_mw,157.581
 ovf_top,setup_slack_ns,0.147383
 ovf_top,synth_cells,20974
 ovf_top,timed_endpoints,41166
