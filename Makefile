@@ -484,10 +484,13 @@ reroute_partial = mkdir -p $(2); \
 
 $(TOP)/stamps/eco.stamp: $(TOP)/stamps/route.stamp FORCE
 	$(call stage,$@,$< $(ECO_SCRIPT) $(TOP_SDC_ALL) \
-	    $(REROUTE_SCRIPT) $(addprefix flow/scripts/,partial_nets.tcl report_figures.tcl write_def.tcl save_image.tcl) \
+	    $(REROUTE_SCRIPT) $(addprefix flow/scripts/,partial_nets.tcl trunk_tapers.tcl report_figures.tcl write_def.tcl save_image.tcl) \
 	    -s "$(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)", \
 	  $(call eco_routed,$(TOP_RESULTS),$(TOP_SLOW),$(TOP_FAST),$(TOP_SDC),$(TOP_LOGS)/5_3_eco.log,Metal5); \
 	  $(call reroute_partial,$(TOP_RESULTS),$(TOP)/reroute,$(TOP_LEFS),$(TOP_SLOW),Metal5); \
+	  export TAPERS_ODB=$(TOP_RESULTS)/5_3_fillcell.odb TAPERS_RULE=clock_trunk; \
+	  $(call layout,flow/scripts/trunk_tapers.tcl,$(TOP_LOGS)/5_3_trunk_tapers.log); \
+	  grep "^trunk tapers: " $(TOP_LOGS)/5_3_trunk_tapers.log; \
 	  $(TOP_LATE) do-5_route do-5_route.sdc; \
 	  export PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FIGURES_SDC=$(TOP_SDC) \
 	    FIGURES_SLOW_LIBS="$(TOP_SLOW)" FIGURES_FAST_LIBS="$(TOP_FAST)" FIGURES_ODB=$(TOP_RESULTS)/5_route.odb \
