@@ -199,3 +199,21 @@ lines, the cause and what followed.
      - 7
      - 0
      - 409,030 (25,663 cells, fill and decap aside)
+   * - `12 the trunk's tapered pieces <12_trunk_tapers.rst>`_
+     - ovf_cam
+     - sign-off
+     - +0.786
+     - 0
+     - +0.106 (fast)
+     - 2
+     - 0
+     - 424,720 (24,345 cells, fill and decap aside)
+   * - `12 the trunk's tapered pieces <12_trunk_tapers.rst>`_
+     - ovf_top
+     - sign-off
+     - +0.147
+     - 0
+     - +0.108 (fast)
+     - 7
+     - 0
+     - 409,030 (25,663 cells, fill and decap aside)
