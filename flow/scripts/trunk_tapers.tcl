@@ -98,6 +98,10 @@ proc piece_box {piece width} {
     [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]
 }
 
+proc box_of {shape} {
+  list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
 proc boxes_near {a b gap} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -121,6 +125,15 @@ proc on_layer {shape layer} {
   expr {$shape_layer ne "NULL" && [$shape_layer getName] eq $layer}
 }
 
+proc any_near {shapes layer box gap} {
+  foreach shape $shapes {
+    if {[on_layer $shape $layer] && [boxes_near [box_of $shape] $box $gap]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Shapes of a layer within reach of a box: other nets' wires, special nets,
 # ports, and instances' pins and obstructions, the net's own pins included
 proc others_near {box layer gap own_net} {
@@ -132,13 +145,13 @@ proc others_near {box layer gap own_net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set bbox [$wire getBBox]
-      if {$bbox ne "NULL" && [boxes_near [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $reach 0]} {
+      if {$bbox ne "NULL" && [boxes_near [box_of $bbox] $reach 0]} {
         set shapes [odb::dbWireShapeItr]
         $shapes begin $wire
         set shape [odb::dbShape]
         while {[$shapes next $shape]} {
           if {![on_layer $shape $layer]} continue
-          set other [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set other [box_of $shape]
           if {[boxes_near $other $box $gap]} {
             lappend found "net [$net getName]"
           }
@@ -146,27 +159,21 @@ proc others_near {box layer gap own_net} {
       }
     }
     foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![on_layer $sbox $layer]} continue
-        if {[boxes_near [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $box $gap]} {
-          lappend found "special net [$net getName]"
-        }
+      if {[any_near [$swire getWires] $layer $box $gap]} {
+        lappend found "special net [$net getName]"
       }
     }
   }
   foreach bterm [$::block getBTerms] {
     foreach bpin [$bterm getBPins] {
-      foreach pin_box [$bpin getBoxes] {
-        if {![on_layer $pin_box $layer]} continue
-        if {[boxes_near [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] $box $gap]} {
-          lappend found "port [$bterm getName]"
-        }
+      if {[any_near [$bpin getBoxes] $layer $box $gap]} {
+        lappend found "port [$bterm getName]"
       }
     }
   }
   foreach inst [$::block getInsts] {
     set ibox [$inst getBBox]
-    if {![boxes_near [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] $box $gap]} continue
+    if {![boxes_near [box_of $ibox] $box $gap]} continue
     set transform [$inst getTransform]
     set master [$inst getMaster]
     set shapes {}
@@ -186,7 +193,7 @@ proc others_near {box layer gap own_net} {
       if {$geometry_layer eq "NULL" || [$geometry_layer getName] ne $layer} continue
       set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
       $transform apply $rect
-      if {[boxes_near [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $box $gap]} {
+      if {[boxes_near [box_of $rect] $box $gap]} {
         lappend found $what
       }
     }
