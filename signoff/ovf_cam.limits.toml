@@ -29,7 +29,7 @@ period_ns = 40.0
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
 
-# Outline at RTL freeze (1147.68 x 1980.72 um), which gives the routed partition 53% utilization within a point
+# Outline at RTL freeze 2.0 (1074.72 x 1908.90 um), which gives the routed partition 53% utilization within a point
 [[goal]]
 figure = "die_area_um2"
-max = 2273300
+max = 2051600

@@ -65,7 +65,7 @@ min = 102.4
 figure = "bench_latency_max_cycles"
 max = 336
 
-# Outline at RTL freeze: 4715.52 x 2358.72 um, 2:1
+# Outline at RTL freeze 2.0: 4423.68 x 2215.08 um, 2:1 on the row grid
 [[goal]]
 figure = "die_area_um2"
-max = 11122600
+max = 9798900
