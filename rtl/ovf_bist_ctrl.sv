@@ -63,8 +63,20 @@ module ovf_bist_ctrl (
   logic       quiesced;
 
   assign stop = abort || !tap_live;
+
+  // each camera's ack on a register of its own before they are joined
+  logic [3:0] quiesce_ack_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiesce_ack_q <= '0;
+    end else begin
+      quiesce_ack_q <= bist_quiesce_ack;
+    end
+  end
+
   // every camera, enabled or not: a disabled camera still writes its banks
-  assign quiesced = &bist_quiesce_ack;
+  assign quiesced = &quiesce_ack_q;
 
   // March C- elements: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
   logic [2:0] element;
