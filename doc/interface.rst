@@ -340,6 +340,16 @@ port                   dir  width  meaning
 ``scan_out``           out  6      chain outputs
 =====================  ===  =====  =================================================
 
+The BIST quiesce is a level. Inside the partition ``bist_quiesce`` is
+registered once, and that register drives both the crossing reset and, one
+core cycle later, ``bist_quiesce_ack``, so the acknowledge rises two core
+edges after the pin and falls two edges after it. At the top each
+partition's acknowledge is registered beside the partition's pin, and the
+BIST controller leaves QUIESCE for SETUP, raising the macros' BIST enables,
+on the core edge after all four of those registers hold 1. That is one core
+cycle later than in release 1.1, where the four acknowledges were joined
+without a register.
+
 Requests that meet
 ------------------
 

@@ -248,10 +248,12 @@ Some difference is built into the method. The derates act on whole Liberty
 arcs in one view and on each cell of the partition's own tree in the other,
 the model's tables are read at the clock pin's slew, and pessimism removal
 stops at the model's pins. On the layout before fill these came to at most
-0.06 ns at setup and 0.02 ns at hold. The largest difference is on the top's
-gate that joins the four partitions' ``bist_quiesce_ack``: flat, the timer
-sees its inputs switch together and adds 0.24 ns at the slow corner, which
-the Liberty view cannot see. The reset pins are judged one way only. Their
+0.06 ns at setup and 0.02 ns at hold. Before the change after
+freeze 2.0 the largest difference was on the top's gate that joined the four
+partitions' ``bist_quiesce_ack``, where flat timing saw the inputs switch
+together (0.24 ns at the slow corner, 0.098 ns at the fast one), which the
+Liberty view cannot see. Each acknowledge now ends at a register of its
+own at the top. The reset pins are judged one way only. Their
 Liberty arcs count the partition's own clock tree under a bound that ignores
 clock latency, so the Liberty view reads about 0.9 ns less slack there, and
 only an optimistic Liberty view fails.
@@ -793,3 +795,15 @@ test-datapath-fault``, ``make formal-faults``). The first full pass on the
 new outlines is run 11. A later change to the RTL needs a reason from a
 report, a review or a failing test, and that reason goes into its commit
 message.
+
+One change was made after freeze 2.0 (commit 705f8aa). Run 11's
+boundary-timing report showed the Liberty view of the partition reading
+0.121 ns more hold than flat timing on ``bist_quiesce_ack`` at the fast
+corner, against the 0.10 ns tolerance. ``report_dcalc`` on the top's and4
+that joined the four acknowledges gave the cause: flat, the timer takes the
+four inputs as switching together and cuts 0.098 ns off the gate's falling
+delay (0.049 against 0.142 ns), which it does not do when the inputs come
+from Liberty models. Each partition's acknowledge is now registered at the
+top beside its pin, before the AND, so the partition's output path ends at
+a flop in both views, and the acknowledge reaches the BIST controller one
+core cycle later (doc/interface.rst gives the cycle).
