@@ -617,7 +617,7 @@ measured on the first full pass of the frozen RTL (run 11) and then frozen:
 level       die (um)              area (um2)
 ==========  ====================  ==============
 ovf_cam     1074.72 x 1908.90     2,051,533
-ovf_top     4423.68 x 2215.08     9,798,866
+ovf_top     4423.68 x 2215.08     9,798,805
 ==========  ====================  ==============
 
 On the frozen RTL the partition's core is 1039.20 x 1871.10 um, its routed

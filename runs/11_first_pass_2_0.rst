@@ -37,7 +37,7 @@ Outlines
      - 
    * - top die
      - 4715.52 x 2358.72 um, 11,122,589 um2
-     - 4423.68 x 2215.08 um, 9,798,866 um2
+     - 4423.68 x 2215.08 um, 9,798,805 um2
      - -11.9%
    * - band under the partitions
      - 325.08 um
