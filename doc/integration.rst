@@ -9,25 +9,29 @@ document gives what the chip team needs to place it, connect it, time it and
 test it. Ports and registers are described in the Jonquil-OVF interface
 document, and their behaviour in the Jonquil-OVF specification.
 
-The figures of the sections on supply, core-clock insertion, views, fill
-and what is not signed off come from the release 1.1 run of commit 5e99e98
+The block's geometry is that of release 2.0, measured on the layouts of
+run 12 (runs/12_trunk_tapers.rst, commit 2f9154c). It covers the outline,
+rows, partitions, pins, supply shapes and taps, keep-outs, fill margins,
+the core clock's trunk and the antenna diodes. The register on each
+partition's quiesce acknowledge (commit 705f8aa) came after run 12 and is
+not in its layouts. The figures of drop, tap currents, current density,
+insertion, views, density and the fill bound, and those of what is not
+signed off, are still those of the release 1.1 run of commit 5e99e98
 (runs/09_rails_and_extra_rules.rst), whose layouts are those of run 08
-(runs/08_fill_views_capture.rst). The others come from the release 1.0
-run of commit 5fff47b (runs/07_closure_and_release.rst) and were not
-measured again. Figures marked run 06 come from the layout before that
-(runs/06_first_full_pass.rst), whose outline, pins, power grid and
-partition are those of release 1.0, and whose top
-differs only in the core clock's tree and the hold repair. Positions are in um
-from the block's lower-left corner, and pin positions are the centres of
-the pin shapes in that layout's DEF. The LEF of the views
+(runs/08_fill_views_capture.rst), until the release 2.0 run replaces them.
+The other figures come from the release 1.0 run of commit 5fff47b
+(runs/07_closure_and_release.rst) and were not measured again. A figure
+marked with a run comes from that run. Positions are in um from the
+block's lower-left corner, and pin positions are the centres of the pin
+shapes in run 12's DEF. The LEF of the views
 (``build/views/ovf_top/ovf_top.lef``) is the exact reference for every pin
 and obstruction.
 
 Outline and placement
 ---------------------
 
-The outline is 4715.52 x 2358.72 um (11,122,591 um2, ``die_area_um2`` of
-the release sign-off), with the origin of the LEF and GDS at its lower-left
+The outline is 4423.68 x 2215.08 um (9,798,805 um2, ``die_area_um2`` of
+run 12's sign-off), with the origin of the LEF and GDS at its lower-left
 corner. The block was built and signed off in R0 (N), with the partitions
 to the north, and no other orientation was checked, so it must be placed in
 R0.
@@ -39,9 +43,10 @@ the same pitches, so that its routes meet every pin on a track.
 
 Inside the outline the block keeps its standard-cell rows 17.76 um from the
 west and east edges and 18.9 um from the south and north edges. The
-partitions sit at y = 343.98 um and x = 17.76, 1195.20, 2372.64 and
-3550.08 um, each 1147.68 x 1980.72 um, with channels of 29.76 um between
-them.
+partitions sit at y = 272.16 um and x = 17.76, 1122.24, 2226.72 and
+3331.20 um, each 1074.72 x 1908.90 um (2,051,533 um2), with channels of
+29.76 um between them. Their north edges are 34.02 um inside the block's,
+and the band below them is 253.26 um high from the lowest row.
 
 Pins
 ----
@@ -65,46 +70,48 @@ east edges. The pins of each group follow one another in the order given.
      - ``cam_n_clk``, ``cam_n_data[0:63]``, ``cam_n_first``,
        ``cam_n_ready``, ``cam_n_rst_n``, ``cam_n_strip[0:1]``,
        ``cam_n_valid``
-     - x = 867.36 to 1001.76
+     - x = 830.88 to 965.28
    * - north
      - Metal2
      - the same for camera e
-     - x = 2044.80 to 2179.20
+     - x = 1935.36 to 2069.76
    * - north
      - Metal2
      - the same for camera s
-     - x = 3222.24 to 3356.64
+     - x = 3039.84 to 3174.24
    * - north
      - Metal2
      - the same for camera w
-     - x = 4399.68 to 4534.08
+     - x = 4144.32 to 4278.72
    * - south
      - Metal2
      - ``apb_paddr[0:11]``, ``apb_pclk``, ``apb_penable``,
        ``apb_prdata[0:31]``, ``apb_pready``, ``apb_presetn``,
        ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0:31]``,
        ``apb_pwrite``
-     - x = 2216.64 to 2374.08
+     - x = 2070.72 to 2228.16
    * - south
      - Metal2
      - ``scan_en``, ``scan_in[0:28]``, ``scan_out[0:28]``, ``tap_tck``,
        ``tap_tdi``, ``tap_tdo``, ``tap_tms``, ``tap_trst_n``,
        ``test_mode``
-     - x = 2376.00 to 2498.88
+     - x = 2230.08 to 2352.96
    * - west
      - Metal3
-     - ``core_clk`` (0.4 um wide), ``core_rst_n``, ``hgt_data[0:15]``,
-       ``hgt_last``, ``hgt_strip[0:1]``, ``hgt_valid``, ``hgt_first``,
-       ``hgt_ready``
-     - y = 163.80 to 194.88
+     - ``hgt_data[0:15]``, ``hgt_last``, ``hgt_strip[0:1]``,
+       ``hgt_valid``, ``hgt_first``, ``hgt_ready``, ``core_clk``
+       (0.4 um wide), ``core_rst_n``
+     - y = 132.30 to 165.06, pitch 1.26
    * - east
      - Metal3
      - ``fus_first``, ``fus_intensity[0:15]``, ``fus_last``,
        ``fus_valid``, ``fus_weight[0:15]``
-     - y = 160.02 to 202.86, pitch 1.26
+     - y = 124.32 to 167.16
 
-The west pins are on the 0.42 um grid but not evenly spaced (``hgt_data``
-alternates steps of 1.68 and 0.84 um), so take their places from the LEF.
+On the west edge ``core_clk`` lies 5.04 um above ``hgt_ready``. The east
+pins are on the 0.42 um grid but not evenly spaced (from ``fus_first`` on
+the steps alternate between 0.84 and 1.68 um), so take their places from
+the LEF.
 The block has 491 signal pins and the two supply pins.
 
 Supply
@@ -114,7 +121,7 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters at
 six TopMetal2 taps, three on the north edge and three on the south edge at
 about a sixth, a half and five sixths of the width. Each tap is a pin shape
 on the block's TopMetal2 grid that reaches the die edge. The middle taps
-are the 20 um straps in the channel between ``u_cam_e`` and ``u_cam_s``.
+are the 20 um straps along the channel between ``u_cam_e`` and ``u_cam_s``.
 
 .. list-table::
    :header-rows: 1
@@ -128,32 +135,32 @@ are the 20 um straps in the channel between ``u_cam_e`` and ``u_cam_s``.
    * - VDD
      - 772.62
      - 10
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
    * - VDD
-     - 2373.64
+     - 2227.72
      - 20
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
    * - VDD
-     - 3926.94
+     - 3708.06
      - 10
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
    * - VSS
-     - 810.42
+     - 734.82
      - 10
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
    * - VSS
-     - 2341.88
+     - 2195.96
      - 20
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
    * - VSS
-     - 3964.74
+     - 3670.26
      - 10
-     - 2350.77 to 2358.72
+     - 2207.13 to 2215.08
      - 0 to 15.00
 
 The positions are those of ``[power]`` in signoff/ovf_top.toml, and the
@@ -172,9 +179,9 @@ With those ideal sources, the release 1.1 sign-off measured a static drop
 of 0.48% on VDD and 0.66% on VSS at 181.5 mW of workload power. The
 partition's drop and the top's, summed and scaled to 1.25 times that power,
 came to 8.9 mV on VDD and 10.5 mV on VSS against the specification's 24 mV
-(2%). At that power (226.9 mW) the taps carry the currents below
-(``make ir-em-report``), numbered west to east, odd on the north edge and
-even on the south.
+(2%). At that power (226.9 mW) release 1.1's taps carried the currents
+below (``make ir-em-report``), numbered west to east, odd on the north edge
+and even on the south.
 
 ===== ===== ===== ===== ===== ===== ===== =========
 rail  1     2     3     4     5     6     total mA
@@ -183,11 +190,11 @@ VDD   34.0  27.7  34.9  34.3  33.0  25.1  189.0
 VSS   26.4  34.1  32.6  37.6  26.5  31.7  189.0
 ===== ===== ===== ===== ===== ===== ===== =========
 
-The worst current density inside the block at that power is 0.569 of 60%
-of the LEF's DC limit, on a Metal1 VDD rail under the core clock trunk's
-buffers at W/2, judged on the project's line model of the rails; off the
-rails the worst is 0.447, a TopVia1 stack at a VSS tap. The chip's own grid
-drop up to the taps comes on top of these figures.
+In release 1.1 the worst current density inside the block at that power
+was 0.569 of 60% of the LEF's DC limit, on a Metal1 VDD rail under the core
+clock trunk's buffers at W/2, judged on the project's line model of the
+rails; off the rails the worst was 0.447, a TopVia1 stack at a VSS tap.
+The chip's own grid drop up to the taps comes on top of these figures.
 
 Routing, halos and keep-outs
 ----------------------------
@@ -200,9 +207,9 @@ the whole outline with supply straps and stripes, so the chip must not
 route over the block on any layer. The LEF obstructs every layer from
 Metal1 to TopMetal2.
 
-Near the edges the block has its signal pins, its TopMetal1 supply lanes,
-which stop 0.5 um inside the north, west and east edges, and the TopMetal2
-shapes of the supply section, which reach the edge. The chip's wires must
+Near the edges the block has its signal pins, its TopMetal1 supply lanes
+and straps, which stop 0.5 um inside every edge, and the TopMetal2 shapes
+of the supply section, which reach the edge. The chip's wires must
 keep their layer's spacing to these as if the shapes reached the outline,
 which a router does from the LEF. For wires drawn by script this means
 1.64 um on TopMetal1 and the 5 um above on TopMetal2.
@@ -212,8 +219,9 @@ standard-cell row is 17.76 um inside the outline, well beyond the kit's
 N-well spacing (NW.b1, 1.8 um), so the chip's cells may stand against the
 outline. The chip should still leave a routing channel along the south,
 west, east and north edges wide enough to fan out the pins. The keep-outs
-inside the block (the macro halos and a 4.8 um placement blockage west of
-the second line buffer) concern the block alone.
+inside the block (the macro halos, and a placement blockage from
+x = 472.88 to 477.68 um west of the second line buffer) concern the block
+alone.
 
 Clocks
 ------
@@ -234,17 +242,17 @@ Clocks
      - 40
    * - ``cam_n_clk`` to ``cam_w_clk``
      - north edge, Metal2
-     - x = 867.36, 2044.80, 3222.24, 4399.68
+     - x = 830.88, 1935.36, 3039.84, 4144.32
      - 10
      - 40
    * - ``apb_pclk``
      - south edge, Metal2
-     - x = 2239.68
+     - x = 2093.76
      - 20
      - 40
    * - ``tap_tck``
      - south edge, Metal2
-     - x = 2489.28
+     - x = 2343.36
      - 40
      - 40
 
@@ -255,10 +263,62 @@ timing by 0.95 and 1.05.
 Core-clock insertion
 ~~~~~~~~~~~~~~~~~~~~
 
+From its pin the core clock runs to the partitions on a trunk of twelve
+``sg13g2_buf_16`` buffers that flow/scripts/clock_trunk.tcl places, so
+that every partition's pin sees the same buffers at the same distances.
+The root stands just north of the line buffers, and two repeaters on the
+trunk row under the partitions lead east to the split, midway between the
+outer partitions' clock pins. The top's own tree hangs from a tap one row
+below the split. The tap is fed from the same net as the split buffers
+through delay cells (``sg13g2_dlygate4sd1_1``, five in run 12) that
+balance the top's registers to the partitions' at the fast corner. In the
+table x is a buffer's centre and y the bottom of its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - buffers
+     - x (um)
+     - y (um)
+     - drives
+   * - ``clock_trunk_root_buffer``
+     - 23.76
+     - 162.54
+     - the first repeater
+   * - ``clock_trunk_repeat_1_buffer``, ``_2_buffer``
+     - 689.04, 1450.80
+     - 260.82
+     - the next repeater, then both splits and the tap's delay cells
+   * - ``clock_trunk_split_west_buffer``, ``_east_buffer``
+     - 2202.96, 2219.28
+     - 260.82
+     - the pairs
+   * - ``clock_trunk_tap_buffer``
+     - 2211.12
+     - 257.04
+     - the top's own tree
+   * - ``clock_trunk_west_pair_buffer``, ``_east_pair_buffer``
+     - 1106.64, 3315.60
+     - 260.82
+     - two partition buffers each
+   * - ``clock_trunk_u_cam_n_buffer`` to ``_u_cam_w_buffer``
+     - 554.16, 1658.64, 2762.64, 3867.60
+     - 260.82
+     - the partitions' ``core_clk`` pins, at x = 554.40, 1658.88, 2763.36
+       and 3867.84 on their south edges
+
+The trunk's nets follow a rule of twice the default width and spacing on
+Metal2 to Metal5 (0.4 and 0.42 um). After the last routing round,
+flow/scripts/trunk_tapers.tcl gives each tapered piece at a pin that width
+where the spacing allows. In run 12 six pieces stay at the default width,
+none longer than 1.04 um: the entries into the four partitions' pins, one
+at the port and one at the west split buffer's input.
+
 The core clock reaches 18,749 clock pins across both levels, those of the
 flops of the top and the partitions and those of the 18 macros. Its
 insertion from the ``core_clk`` pin, taken as the mean of early and late
-arrival at each pin, is as follows in the release run's flat timing of
+arrival at each pin, is as follows in the release 1.1 run's flat timing of
 the func mode.
 
 =================  ==========  ==========  ==========  ==========
@@ -271,9 +331,9 @@ fast_1p32V_m40C    1.085       1.142       1.219       0.134
 
 Least, most and skew are from build/flat_timing/flat_timing.txt, and the
 mean over the 18,693 flop clock pins is from
-build/flat_timing/func/<corner>/clock_pins.tsv, both of the release run. For
-balancing, the chip should treat the ``core_clk`` pin as a sink with the
-mean insertion (2.369 ns slow, 1.142 ns fast).
+build/flat_timing/func/<corner>/clock_pins.tsv, both of the release 1.1
+run. For balancing, the chip should treat the ``core_clk`` pin as a sink
+with the mean insertion (2.369 ns slow, 1.142 ns fast).
 
 The port budgets below count from the mean clock arrival at the block's
 registers (constraints/ovf_top/ports.sdc). The flat timing takes that mean
@@ -456,11 +516,11 @@ reset synchronizers bypassed. The ``capture`` constraints time every clock at
 40 ns, and a path between two clocks keeps the one-core-period bound that
 every crossing has, since no pulse both launches and captures it. The
 patterns must be generated for this order of pulses.
-The shift simulation on the release run's final netlists drove every clock,
-``tap_tck`` included, from one 40 ns clock in phase, with ``tap_tms`` at 1,
-and changed ``scan_in`` and read ``scan_out`` at the falling edge. It
-passed (``SCAN PASS: 29 chains of 92 to 786 flops, 27511 bits out as
-shifted in over 1636 cycles``). In functional use both pins are held at 0.
+The shift simulation on the release 1.0 run's final netlists drove every
+clock, ``tap_tck`` included, from one 40 ns clock in phase, with
+``tap_tms`` at 1, and changed ``scan_in`` and read ``scan_out`` at the
+falling edge. It passed (``SCAN PASS: 29 chains of 92 to 786 flops,
+27511 bits out as shifted in over 1636 cycles``). In functional use both pins are held at 0.
 
 TAP
 ~~~
@@ -486,7 +546,11 @@ Memory BIST
 BIST runs March C- on all 18 macros in parallel at the core clock, so
 ``core_clk`` must run at its functional rate, in the mbist mode. Every
 camera clock must run, or that camera must be held in reset, because the
-controller waits for each camera to stop its link. The height input is held
+controller waits for each camera to stop its link. Each partition answers
+on ``bist_quiesce_ack``, which the top registers, one flop a partition,
+before the four are joined. The controller raises the macros' BIST enables
+on the core edge after all four flops hold 1, one core cycle later than in
+release 1.1 (doc/interface.rst gives the cycles). The height input is held
 and any strip in progress is abandoned. The sequence of tests/bist, which a
 tester can follow, is:
 
@@ -512,10 +576,10 @@ u_cam_s    8           9           10          11
 u_cam_w    12          13          14          15
 =========  ==========  ==========  ==========  ==========
 
-On the release run's final netlist the BIST read ``FAIL`` 0x00000, and with a cell
-stuck at 1 planted in ``u_cam_s`` bank o0 it read 0x00400 (bit 10). During
-a run the ``BIST`` bit of the ``STATUS`` register is 1. ``tap_trst_n``,
-ABORT or ``core_rst_n`` ends a run.
+On the release 1.0 run's final netlist the BIST read ``FAIL`` 0x00000,
+and with a cell stuck at 1 planted in ``u_cam_s`` bank o0 it read 0x00400
+(bit 10). During a run the ``BIST`` bit of the ``STATUS`` register is 1.
+``tap_trst_n``, ABORT or ``core_rst_n`` ends a run.
 
 Views and constraints
 ---------------------
@@ -605,9 +669,13 @@ GDS alone, outside the rows and macros. The partitions fill Metal1 to
 TopMetal1, and TopMetal2 only in lanes between the top's straps, which
 their LEF obstructs lane by lane. The top fills every layer outside the
 partitions. No no-fill mark is drawn. Fill keeps 0.42 um (Metal1 to
-Metal5) and 4.9 um (TopMetal1 and TopMetal2) from other metal, and a
-partition keeps its fill 0.42 um and 3 um inside its outline, so the chip's
-own fill and wires may come up to the outline at the kit's spacing.
+Metal5) and 4.9 um (TopMetal1 and TopMetal2) from other metal, except the
+partitions' TopMetal2 fill, which keeps 3 um from the top's straps. Every
+fill shape of the top, and the partitions' fill of Metal1 to TopMetal1,
+lies inside the rows' area of its level, at least 17.76 um inside the
+outline. The partitions' TopMetal2 fill keeps 3 um inside their outlines.
+The chip's own fill and wires may therefore come up to the outline at the
+kit's spacing.
 
 The densities below are from the kit's density deck as sign-off ran it
 (``density = true``), before fill on the release 1.0 layout and after fill
@@ -691,11 +759,12 @@ input of ``u_cam_w`` read a ratio of 335 against 200 in run 06. A diode
 (``sg13g2_antennanp``) now stands beside each of the 716 inputs of the four
 partitions other than ``core_clk``, on the pin's net
 (flow/scripts/partition_diodes.tcl).
-The router added 76 more diodes and 57 jumpers, and the signed-off top has
-no antenna violation.
+In run 12 the router added 100 more diodes and some jumpers, and the
+signed-off top has no antenna violation.
 
-The top's ports have no diode of their own, except 13 inputs where the
-router put one (``hgt_strip[0:1]`` and eleven ``scan_in`` bits). The camera
+The top's ports have no diode of their own, except 34 inputs where the
+router put one (``hgt_strip[0:1]``, thirteen ``hgt_data`` bits and
+nineteen ``scan_in`` bits). The camera
 clock ports lead straight to the partitions' ``cam_clk`` pins and share
 their diodes. The LEF
 gives each pin its antenna data (gate area, partial metal and cut area,
@@ -725,8 +794,11 @@ Not signed off or not checked
 * The block was never checked in a chip, for DRC at its edges, antenna on
   the chip's wires or drop through the chip's grid.
 * Flat hold at the fast corner is +0.078 ns. In run 07 the four partition
-  clock pins arrived within 8 ps of each other, although the trunk's branches are
-  not of equal length (1,416 and 1,350 um).
+  clock pins arrived within 8 ps of each other, although the trunk's
+  branches were not of equal length. Nor are they in run 12, where the
+  nets of the trunk's west half, from the split to the buffers of
+  ``u_cam_n`` and ``u_cam_e``, are 2,679 um long and those of its east
+  half 2,623 um.
 * Insertion delays are given for the core clock only.
 * Capture is timed, but the scan check simulates shift alone with the TAP
   in Test-Logic-Reset, and no capture pattern was simulated.
