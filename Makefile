@@ -383,7 +383,7 @@ $(TOP)/stamps/gplace.stamp: $(TOP)/stamps/floorplan.stamp FORCE
 	  $(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(TOP)/stamps/place.stamp: $(TOP)/stamps/gplace.stamp FORCE
-	$(call stage,$@,$< $(TOP_CONFIG) flow/scripts/repair_placed.tcl, \
+	$(call stage,$@,$< $(TOP_CONFIG) flow/scripts/partition_pins.tcl flow/scripts/repair_placed.tcl, \
 	  $(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(TOP)/stamps/timing.stamp: $(TOP)/stamps/place.stamp FORCE
@@ -438,7 +438,7 @@ $(TOP)/stamps/cts.stamp: $(TOP)/stamps/place.stamp $(CAM)/stamps/abstract.stamp 
 	  cat $(TOP_REPORTS)/figures_cts.txt $(TOP_REPORTS)/trunk_balance.txt)
 
 $(TOP)/stamps/groute.stamp: $(TOP)/stamps/cts.stamp FORCE
-	$(call stage,$@,$< $(TOP_CONFIG) $(addprefix flow/scripts/,partition_diodes.tcl groute_checks.tcl report_figures.tcl write_def.tcl congestion_map.py), \
+	$(call stage,$@,$< $(TOP_CONFIG) $(addprefix flow/scripts/,global_route_repair.tcl partition_diodes.tcl groute_checks.tcl report_figures.tcl write_def.tcl congestion_map.py), \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt; \
 	  $(TOP_LATE) do-5_1_grt; \
 	  mkdir -p $(TOP)/groute $(TOP)/image; \

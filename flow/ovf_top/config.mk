@@ -73,6 +73,11 @@ export CAP_MARGIN      = 20
 export MAX_WIRE_LENGTH = 1500
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_placed.tcl
 
+# Registers that sample partition outputs go beside their pins before that
+# repair
+export PARTITION_PIN_REGISTERS = bist_quiesce_ack
+export PRE_RESIZE_TCL          = $(FLOW_SCRIPTS)/partition_pins.tcl
+
 # Clock trees
 # The core clock's trunk is built by script with placed buffers
 # (clock_trunk.tcl); the stock step then builds only the top's own tree
@@ -104,9 +109,13 @@ export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_repair_top.tcl
 export LAYOUT_SDC        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
-# Global route, with antenna diodes at the partitions' inputs first
+# Global route, with antenna diodes at the partitions' inputs first, and
+# design repair only where a limit is near. The diodes keep to the kit's
+# fanout limit (default_max_fanout).
 export PARTITION_DIODE       = sg13g2_antennanp
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_diodes.tcl
+export PARTITION_PIN_BUFFER  = sg13g2_buf_2
+export FANOUT_LIMIT          = 8
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/groute_checks.tcl
 
 # Fill
