@@ -12,10 +12,10 @@ BOUNDARY_HOLD_CORNER       = fast_1p32V_m40C
 BOUNDARY_VIEW_slow_1p08V_125C = slow
 BOUNDARY_VIEW_fast_1p32V_m40C = fast
 
-# Tolerances on the liberty view's slack less the flat slack. Flat, the
-# timer sees the inputs of the top's gate that joins the four partitions'
-# bist_quiesce_ack switch together and adds 0.24 ns at the slow corner,
-# which the liberty view cannot see, so setup gets the wider tolerance.
+# Tolerances on the liberty view's slack less the flat slack. The setup
+# tolerance was set where the four partitions' bist_quiesce_ack still met
+# at one gate, which flat timing took as switching together (0.24 ns at the
+# slow corner); each ack now ends at a register of its own at the top.
 BOUNDARY_SETUP_TOLERANCE_NS ?= 0.30
 BOUNDARY_HOLD_TOLERANCE_NS  ?= 0.10
 
