@@ -240,7 +240,7 @@ congestion = report=$(abspath $(3))/congestion_post_recover_power.rpt; \
 
 # Clock trees with a branch for each bank, then repair against their arrivals
 $(CAM)/stamps/cts.stamp: $(CAM)/stamps/place.stamp FORCE
-	$(call stage,$@,$< $(CAM_CONFIG) $(CAM_SDC_ALL) $(addprefix flow/scripts/,bank_clocks.tcl cts_repair.tcl report_figures.tcl) \
+	$(call stage,$@,$< $(CAM_CONFIG) $(CAM_SDC_ALL) $(addprefix flow/scripts/,bank_clocks.tcl bank_taps.tcl cts_repair.tcl report_figures.tcl) \
 	    tools/layout.mk, \
 	  $(CAM_LATE) do-4_1_cts do-4_cts; \
 	  cat $(CAM_REPORTS)/figures_cts.txt)

@@ -568,7 +568,18 @@ The banks' B_CLK and B_BIST_CLK are one net on ``core_clk``, because the
 Liberty times B_DOUT from B_CLK only. A_BIST_CLK is on ``core_clk`` and A_CLK
 on the camera clock. Clock to B_DOUT is 6.56 to 6.86 ns at the slow corner
 (5.07 ns for a line buffer), so each data register sits within about 100 um
-of its B_DOUT pins on the same clock leaf as B_CLK.
+of its B_DOUT pins on a clock branch of the bank's own.
+
+A bank's inputs must hold about 0.4 ns after its clock at the fast corner
+(0.38 ns on A_DIN, 0.235 ns on B_ADDR, with 0.05 ns of uncertainty and the
+0.1 ns repair margin on top), and a register beside the bank misses that by
+some 0.3 ns when both hang on one balanced tree. In the partition the clock
+pins of each bank (A_CLK, and B_CLK with B_BIST_CLK and A_BIST_CLK) are
+therefore fed from higher up the tree after it is built, through a buffer
+of their own, until they lead the clock's mean register arrival by 0.12 ns
+at the fast corner, or as far as the tree allows. The read-data registers
+stay on the bank's branch, so the read path gains what B_CLK leads, while
+setup into the banks keeps over 6 ns.
 
 Clock gates are sg13g2_slgcp_1 behind the ``ovf_clkgate`` wrapper, opened by
 ``test_mode`` or ``scan_en``. They gate the coefficient registers, which load

@@ -82,6 +82,12 @@ export CTS_ARGS          = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_
 export BANK_MACRO        = $(BANK)
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/bank_clocks.tcl
+# The bank clock pins are moved up the tree after it is built (bank_taps.tcl)
+# to lead the registers by this much at the fast corner. Above the channels
+# the tree's drivers lie 400 to 1,700 um from the banks, and a target of
+# 0.25 ns sent the taps to the root, whose wire to the banks cost more than
+# the levels saved.
+export BANK_CLOCK_LEAD   = 0.12
 
 # Repair after the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

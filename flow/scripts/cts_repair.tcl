@@ -17,6 +17,10 @@ foreach bank [$block getInsts] {
   }
 }
 
+if {[info exists ::env(BANK_CLOCK_LEAD)] && $::env(BANK_CLOCK_LEAD) > 0} {
+  source [file join [file dirname [info script]] bank_taps.tcl]
+}
+
 # Port budgets count from the tree's mean arrival, which the constraints
 # find only once the tree is built, so they are read again before repair.
 set ::clock_tree_built 1
