@@ -279,7 +279,7 @@ $(CAM)/stamps/route.stamp: $(CAM)/stamps/groute.stamp FORCE
 ECO_HOLD_MARGIN ?= 0.1
 ECO_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 eco_routed = export PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" \
-    ECO_ODB=$(1)/5_2_route.odb ECO_SDC=$(abspath $(4)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    ECO_ODB=$(1)/5_2_route.odb ECO_SDC=$(abspath $(4)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OPTIONS="$(7)" \
     ECO_DONT_USE="$(DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ANTENNA_MARGIN=10 \
     MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(6) \
     ECO_OUT_ODB=$(1)/5_3_fillcell.odb ECO_OUT_SDC=$(1)/5_3_fillcell.sdc; \
@@ -287,8 +287,8 @@ eco_routed = export PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(2)" ECO_FAST_L
 
 $(CAM)/stamps/eco.stamp: $(CAM)/stamps/route.stamp FORCE
 	$(call stage,$@,$< $(ECO_SCRIPT) $(CAM_SDC_ALL) $(addprefix flow/scripts/,report_figures.tcl write_def.tcl save_image.tcl) \
-	    -s "$(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)", \
-	  $(call eco_routed,$(CAM_RESULTS),$(CAM_SLOW),$(CAM_FAST),$(CAM_SDC),$(CAM_LOGS)/5_3_eco.log,Metal4); \
+	    -s "$(ECO_HOLD_MARGIN) $(ECO_OPTIONS_CAM) $(ECO_FILL_CELLS)", \
+	  $(call eco_routed,$(CAM_RESULTS),$(CAM_SLOW),$(CAM_FAST),$(CAM_SDC),$(CAM_LOGS)/5_3_eco.log,Metal4,$(ECO_OPTIONS_CAM)); \
 	  $(CAM_LATE) do-5_route do-5_route.sdc; \
 	  export PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FIGURES_SDC=$(CAM_SDC) \
 	    FIGURES_SLOW_LIBS="$(CAM_SLOW)" FIGURES_FAST_LIBS="$(CAM_FAST)" FIGURES_ODB=$(CAM_RESULTS)/5_route.odb \
@@ -485,8 +485,8 @@ reroute_partial = mkdir -p $(2); \
 $(TOP)/stamps/eco.stamp: $(TOP)/stamps/route.stamp FORCE
 	$(call stage,$@,$< $(ECO_SCRIPT) $(TOP_SDC_ALL) \
 	    $(REROUTE_SCRIPT) $(addprefix flow/scripts/,partial_nets.tcl trunk_tapers.tcl report_figures.tcl write_def.tcl save_image.tcl) \
-	    -s "$(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)", \
-	  $(call eco_routed,$(TOP_RESULTS),$(TOP_SLOW),$(TOP_FAST),$(TOP_SDC),$(TOP_LOGS)/5_3_eco.log,Metal5); \
+	    -s "$(ECO_HOLD_MARGIN) $(ECO_OPTIONS_TOP) $(ECO_FILL_CELLS)", \
+	  $(call eco_routed,$(TOP_RESULTS),$(TOP_SLOW),$(TOP_FAST),$(TOP_SDC),$(TOP_LOGS)/5_3_eco.log,Metal5,$(ECO_OPTIONS_TOP)); \
 	  $(call reroute_partial,$(TOP_RESULTS),$(TOP)/reroute,$(TOP_LEFS),$(TOP_SLOW),Metal5); \
 	  export TAPERS_ODB=$(TOP_RESULTS)/5_3_fillcell.odb TAPERS_RULE=clock_trunk; \
 	  $(call layout,flow/scripts/trunk_tapers.tcl,$(TOP_LOGS)/5_3_trunk_tapers.log); \
