@@ -16,7 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_OPTIONS) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter 30 -verbose 0]
 
