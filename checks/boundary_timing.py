@@ -114,7 +114,7 @@ def judge(args):
     reasons = []
     checks = [("setup", args.setup_corner, "max", args.setup_tolerance),
               ("hold", args.hold_corner, "min", args.hold_tolerance)]
-    note = "Slack in ns with the port budgets' reference register taken out (slack plus offset)"
+    note = "Slack in ns with the port budgets' reference register and its reconvergence credit taken out (slack plus offset)"
     lines = [note, f"{'instance':9} {'group':7} {'dir':6} {'pins':>4}  {'check':5} {'liberty':>8} {'flat':>8} {'diff':>8}"]
     worst = {}
     compared = 0

@@ -119,7 +119,10 @@ proc group_of {name} {
 # the liberty view has none on that clock and counts from the clock pin.
 # The core clock's mean takes in the partitions' flops flat only. That
 # arrival is therefore taken out of a port path's slack, as the path's own
-# report gives it.
+# report gives it, and so is the path's clock reconvergence credit: flat,
+# the reference often sits in the partition whose tree the launching
+# register shares, which gave one partition 0.17 ns more credit than the
+# top's register that the liberty view counts from.
 proc report_time {line} {
   if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s} $line -> delay time]} {
     error "unparsed report line '$line'"
@@ -184,7 +187,13 @@ proc budget_offset {side end pins} {
     }
     set capture [expr {[lindex [report_time [lindex $lines $at]] 1] - $edge}]
   }
-  expr {$side eq "max" ? $launch - $capture : $capture - $launch}
+  set credit 0.0
+  set at [lsearch -regexp $lines {clock reconvergence pessimism\s*$}]
+  if {$at >= 0} {
+    set delay [lindex [report_time [lindex $lines $at]] 0]
+    set credit [expr {$side eq "max" ? $delay : -$delay}]
+  }
+  expr {($side eq "max" ? $launch - $capture : $capture - $launch) - $credit}
 }
 
 # Worst paths through each group

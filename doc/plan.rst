@@ -240,9 +240,12 @@ through each pin group of each partition, setup at the slow corner and hold at
 the fast one, once with the partition as its Liberty model and once on the
 flat netlist with both levels' SPEFs. A port budget counts from a register
 near its clock's mean arrival, and the two views pick different registers, so
-that register's arrival is taken out of a port path's slack before the two
-are compared. The Liberty slack must lie within 0.30 ns of the flat slack for
-setup and within 0.10 ns for hold.
+that register's arrival and the path's clock reconvergence credit against it
+are taken out of a port path's slack before the two are compared. Flat, the
+reference is often a register inside the partition whose tree the launching
+register shares, which gave that partition 0.17 ns more credit than the
+liberty view's reference at the top (run 13). The Liberty slack must lie
+within 0.30 ns of the flat slack for setup and within 0.10 ns for hold.
 
 Some difference is built into the method. The derates act on whole Liberty
 arcs in one view and on each cell of the partition's own tree in the other,
@@ -253,7 +256,13 @@ freeze 2.0 the largest difference was on the top's gate that joined the four
 partitions' ``bist_quiesce_ack``, where flat timing saw the inputs switch
 together (0.24 ns at the slow corner, 0.098 ns at the fast one), which the
 Liberty view cannot see. Each acknowledge now ends at a register of its
-own at the top. The reset pins are judged one way only. Their
+own at the top. In run 13 the largest setup difference is 0.18 to 0.22 ns
+on the partitions' outputs, where the Liberty view reads less slack. The
+router's extraction, from which the views are written, reads 11.8% more
+wire capacitance than sign-off's on the same partition layout. With the
+views' SPEF in place of sign-off's, flat timing of u_cam_w's scan output
+matches the Liberty view to 0.001 ns. Which of the extractors' settings
+gives the difference was not found. The reset pins are judged one way only. Their
 Liberty arcs count the partition's own clock tree under a bound that ignores
 clock latency, so the Liberty view reads about 0.9 ns less slack there, and
 only an optimistic Liberty view fails.
@@ -635,6 +644,31 @@ On the frozen RTL the partition's core is 1039.20 x 1871.10 um, its routed
 cells, taps and banks fill 52.83% of it, and the band under the partitions
 is 253.26 um against the 246.27 um that the top's logic and line buffers
 need (run 11).
+
+The specification's estimate of about 86,000 placed cells stays the
+reference. Release 1.1 placed 150,974 cells (31,246 a partition and 25,990
+at the top, fill and decap cells aside), and release 2.0 aimed at about
+130,000 in all, with each level at least 10% below its release 1.1 count.
+The planned size of release 2.0 is its measured count:
+
+==========  ===========  ===========  ===========
+level       release 1.1  release 2.0  change
+==========  ===========  ===========  ===========
+ovf_cam     31,246       23,901       -23.5%
+ovf_top     25,990       25,801       -0.7%
+die         150,974      121,405      -19.6%
+==========  ===========  ===========  ===========
+
+The top misses its aim after three attempts (squarers and multiplier
+structure in run 10, then flow settings and the traced causes of added
+buffers, both recorded in run 13). About 20,500 of its cells come from synthesis, most of them the
+weights' twelve products, the normal's five and the blend's four, at 3.3 to
+3.9 cells a partial-product bit in a kit without a full adder. The layout
+adds the rest: 716 antenna diodes at the partitions' inputs, about 2,670
+buffers for slew, fanout and timing on the reset and scan-enable trees (over
+3,000 loads each at a fanout limit of 8) and on the feed and sample buses
+across the die, 479 port buffers, 761 hold cells and about 500 clock-tree
+cells.
 
 Inside ``ovf_cam`` the banks form a column along the west side in two
 face-to-face pairs, so that each channel serves two pin edges: ``bank_e0``
