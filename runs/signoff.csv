@@ -1,31 +1,31 @@
 name,figure,value
 ovf_cam,bench_fused_mpixel_per_s,102.407
 ovf_cam,bench_latency_max_cycles,332
-ovf_cam,cell_area_um2,424724
+ovf_cam,cell_area_um2,419125
 ovf_cam,core_area_um2,1.94445e+06
 ovf_cam,die_area_um2,2.05153e+06
 ovf_cam,excepted_endpoints,14140
 ovf_cam,exceptions,12
-ovf_cam,hold_slack_ns,0.105701
+ovf_cam,hold_slack_ns,0.114474
 ovf_cam,max_delays_ns,48.68
 ovf_cam,period_ns,8.68
-ovf_cam,power_mw,31.5424
-ovf_cam,setup_slack_ns,0.78631
+ovf_cam,power_mw,31.6767
+ovf_cam,setup_slack_ns,0.900616
 ovf_cam,synth_cells,19967
 ovf_cam,timed_endpoints,43706
-ovf_cam,wire_length_um,1.25233e+06
+ovf_cam,wire_length_um,1.24845e+06
 ovf_top,bench_fused_mpixel_per_s,102.407
 ovf_top,bench_latency_max_cycles,332
-ovf_top,cell_area_um2,409026
+ovf_top,cell_area_um2,413101
 ovf_top,core_area_um2,9.55425e+06
 ovf_top,die_area_um2,9.79881e+06
-ovf_top,excepted_endpoints,13684
+ovf_top,excepted_endpoints,13700
 ovf_top,exceptions,18
-ovf_top,hold_slack_ns,0.108454
+ovf_top,hold_slack_ns,0.089012
 ovf_top,max_delays_ns,48.68
 ovf_top,period_ns,8.68
-ovf_top,power_mw,157.581
-ovf_top,setup_slack_ns,0.147383
-ovf_top,synth_cells,20974
-ovf_top,timed_endpoints,41166
-ovf_top,wire_length_um,1.81428e+06
+ovf_top,power_mw,158.074
+ovf_top,setup_slack_ns,0.3252
+ovf_top,synth_cells,20972
+ovf_top,timed_endpoints,41214
+ovf_top,wire_length_um,1.76007e+06
