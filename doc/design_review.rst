@@ -11,7 +11,8 @@ signed-off layouts of run 06 and the hand-off were reviewed in turn (C1 to
 C7). C8 to C12 are faults of the release 1.0 hand-off and its checks that
 came up in the work on release 1.1, each with its failing case. The plan for
 release 2.0, which recovers area with the same function, was reviewed
-against the specification and release 1.1's RTL (A1 to A5).
+against the specification and release 1.1's RTL (A1 to A5), and run 11's
+check of the partition's Liberty view against flat timing gave A6.
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -293,7 +294,7 @@ plusargs (tb/README.rst describes them).
      - No run of the locked testbench has a commit that lands one core cycle before a first fed pixel, since every commit in its runs is copied while the partition is idle, so a wrong load of A1 passes all its runs.
      - moderate
      - The testbench stays locked. The case is covered by the proof of A1 and by a unit test of the partition's datapath outside the locked files, with that commit and span boundaries at ``COEF_SETS`` = 3, checked against the model.
-     - ``make test-datapath``, ``make test-datapath-fault`` (both planted faults fail it)
+     - ``make test-datapath``, ``make test-datapath-fault`` (its three planted faults fail it, the top's surviving sign-off mutant of the coefficient copy among them)
    * - A3
      - A change was to be kept only if synthesis and placement showed fewer cells at no worse slack than release 1.1. The tree, hold, tie and antenna repair add about 5,800 cells a partition after placement, and a slack bar of release 1.1's +0.705 ns rejects changes that still close.
      - moderate
@@ -308,4 +309,9 @@ plusargs (tb/README.rst describes them).
      - The plan froze the new outlines at the end of the job, while the requirements put the outline into the limits at RTL freeze.
      - moderate
      - The 2.0 RTL is frozen first, the first full pass measures the outlines, and they join the locked limits as die area goals before closure.
-     - run 11 and the locked limits
+     - run 11, the locked limits of release 2.0, and the closure run on them (run 13)
+   * - A6
+     - The top joined the four partitions' ``bist_quiesce_ack`` in one gate. Flat timing takes the four inputs as switching together and cuts 0.098 ns off that gate's delay at the fast corner, which the partition's Liberty view cannot see, so the check of that view against flat timing read 0.121 ns of hold difference against its 0.10 ns tolerance.
+     - minor
+     - Each acknowledge is registered at the top beside its partition's pin before the AND, so the acknowledge counts one core cycle later (a change after RTL freeze 2.0, commit 705f8aa).
+     - ``make boundary-timing`` (run 13) and the locked testbench

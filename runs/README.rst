@@ -217,3 +217,21 @@ lines, the cause and what followed.
      - 7
      - 0
      - 409,030 (25,663 cells, fill and decap aside)
+   * - `13 closure of release 2.0 <13_closure_2_0.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.901
+     - 0
+     - +0.114 (fast)
+     - 1
+     - 0
+     - 419,125 (23,901 cells, fill and decap aside)
+   * - `13 closure of release 2.0 <13_closure_2_0.rst>`_
+     - ovf_top
+     - sign-off slack and record
+     - +0.325
+     - 0
+     - +0.089 (fast)
+     - 11
+     - 
+     - 413,101 (25,801 cells, fill and decap aside)
