@@ -168,11 +168,11 @@ Results
      - PASS
      - PASS: setup +0.325 ns, hold +0.089 ns, 158.1 mW for the die (with
        ``levels``)
-   * - the kit's extra DRC rules on the filled GDS
-     - PASS, no marker, 1,680 s, on the GDS before the top's routed repair
-       was changed (the partition's DEF is the same; its GDS was written
-       again)
-     - below
+   * - the kit's extra DRC rules on the filled GDS (``make drc-extra-cam``
+       and ``make drc-extra-top``, latch-up rules LU.c and LU.c1 included)
+     - PASS, no marker, 2,077 s
+     - PASS, no marker, 3,262 s (the partition a black box, checked in its
+       own run)
    * - flat timing, every mode and corner
      - 
      - PASS: setup +0.173 ns, hold +0.061 ns
@@ -191,3 +191,9 @@ Results
    * - utilization, channels, trunk width
      - PASS: 52.55%
      - PASS: channels 29.76 um, trunk at least 0.400 um
+
+The first runs of the extra rules stopped when the disk filled up, beside
+the first start of run 14, and were run again after old build folders had
+been removed. Run 13's sign-off runs of the top stop short of the release
+bars: the top's whole ``signoff run --release`` is run 14's, on the same
+layouts.
