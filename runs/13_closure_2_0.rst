@@ -192,8 +192,9 @@ Results
      - PASS: 52.55%
      - PASS: channels 29.76 um, trunk at least 0.400 um
 
-The first runs of the extra rules stopped when the disk filled up, beside
-the first start of run 14, and were run again after old build folders had
-been removed. Run 13's sign-off runs of the top stop short of the release
+The partition's extra rules passed once before on the GDS that the top's
+routed-repair change wrote again (1,680 s). The runs on the final GDS
+stopped when the disk filled up beside the first start of run 14, and were
+run again after old build folders had been removed. Run 13's sign-off runs of the top stop short of the release
 bars: the top's whole ``signoff run --release`` is run 14's, on the same
 layouts.
