@@ -1,4 +1,4 @@
-# Unit test of the partition's datapath
+# Unit tests of the partition's datapath and the BIST controller
 # Included after the simulation macros of the Makefile. Every run writes its
 # case files from the reference model into its own folder under $(BUILD)/unit.
 
@@ -72,3 +72,54 @@ test-datapath-fault:
 	    echo "test-datapath-fault: $$fault, COEF_SETS = $$sets ended with status $$status and no mismatch, see $$dir/sim.log"; \
 	    exit 1; fi; \
 	done; done
+
+# BIST controller
+BISTCTRL_TB     = $(UNIT_DIR)/ovf_bist_ctrl_tb.sv
+BISTCTRL_RTL    = rtl/ovf_bist_ctrl.sv
+BISTCTRL_FAULTS ?= bist_abort_in_march
+
+# $(call bistctrl_sim,RTL,DIR): one run into DIR/sim.log, leaving its status in $$status
+bistctrl_sim = rm -rf $(2); mkdir -p $(2); status=0; \
+  $(if $(UNIT_VERILATOR),$(call bistctrl_verilate,$(1),$(2)),$(call bistctrl_simulate,$(1),$(2)))
+
+bistctrl_simulate = $(call simulate,ovf_bist_ctrl_tb,$(1) $(BISTCTRL_TB),,,$(2)/sim.log) || status=$$?
+
+bistctrl_verilate = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module ovf_bist_ctrl_tb -Mdir $(2)/obj -j $(THREADS) \
+    $(1) $(BISTCTRL_TB) > $(2)/build.log 2>&1 \
+    || { echo "bist controller: build failed, see $(2)/build.log"; exit 1; }; \
+  $(2)/obj/Vovf_bist_ctrl_tb > $(2)/sim.log 2>&1 || status=$$?
+
+.PHONY: test-bist-ctrl test-bist-ctrl-fault
+
+test-bist-ctrl:
+	@set -e; dir=$(UNIT)/bist_ctrl; \
+	$(call bistctrl_sim,$(BISTCTRL_RTL),$$dir); \
+	if grep -q "^BISTCTRL FAIL: " $$dir/sim.log; then \
+	  echo "test-bist-ctrl: $$(grep -m1 "^BISTCTRL FAIL: " $$dir/sim.log | cut -d' ' -f3-)"; exit 1; fi; \
+	if [ $$status != 0 ] || ! grep -q "^BISTCTRL PASS: " $$dir/sim.log; then \
+	  echo "test-bist-ctrl: ended with status $$status and no verdict, see $$dir/sim.log"; exit 1; fi; \
+	echo "test-bist-ctrl: $$(grep -m1 "^BISTCTRL PASS: " $$dir/sim.log | cut -d' ' -f3-)"
+
+# The second line of each fault's sed script, "# expect: TEXT", gives the start
+# of the reason that the run must fail with.
+test-bist-ctrl-fault:
+	@set -e; for fault in $(BISTCTRL_FAULTS); do \
+	  dir=$(UNIT)/bist_fault/$$fault; \
+	  script=tests/cases/$$fault.sed; \
+	  expect=$$(sed -n '2s/^# expect: //p' $$script); \
+	  if [ -z "$$expect" ]; then echo "test-bist-ctrl-fault: $$script has no expect line"; exit 1; fi; \
+	  mkdir -p $(UNIT)/bist_fault; \
+	  sed -f $$script $(BISTCTRL_RTL) > $(UNIT)/bist_fault/$$fault.sv; \
+	  if cmp -s $(BISTCTRL_RTL) $(UNIT)/bist_fault/$$fault.sv; then \
+	    echo "test-bist-ctrl-fault: $$fault changes nothing in $(BISTCTRL_RTL)"; exit 1; fi; \
+	  $(call bistctrl_sim,$(UNIT)/bist_fault/$$fault.sv,$$dir); \
+	  reason=$$(grep -m1 "^BISTCTRL FAIL: " $$dir/sim.log | cut -d' ' -f3- || true); \
+	  if [ $$status != 0 ] && [ "$${reason#"$$expect"}" != "$$reason" ]; then \
+	    echo "test-bist-ctrl-fault: $$fault fails as it must, $$reason"; \
+	  elif grep -q "^BISTCTRL PASS: " $$dir/sim.log; then \
+	    echo "test-bist-ctrl-fault: $$fault passes, so the test can't see it"; exit 1; \
+	  else \
+	    echo "test-bist-ctrl-fault: $$fault ended with status $$status and \"$${reason:-no verdict}\", expected \"$$expect\", see $$dir/sim.log"; \
+	    exit 1; fi; \
+	done
