@@ -235,3 +235,21 @@ lines, the cause and what followed.
      - 11
      - 
      - 413,101 (25,801 cells, fill and decap aside)
+   * - `14 release run of release 2.0 <14_release_2_0.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.901
+     - 0
+     - +0.114 (fast)
+     - 1
+     - 0
+     - 419,125 (23,901 cells, fill and decap aside)
+   * - `14 release run of release 2.0 <14_release_2_0.rst>`_
+     - ovf_top
+     - release sign-off
+     - +0.325
+     - 0
+     - +0.089 (fast)
+     - 11
+     - 0
+     - 413,101 (25,801 cells, fill and decap aside)
