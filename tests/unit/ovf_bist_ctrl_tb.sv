@@ -38,28 +38,7 @@ module ovf_bist_ctrl_tb;
   logic        running;
   logic [17:0] fail;
 
-  ovf_bist_ctrl dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .start            (start),
-    .abort            (abort),
-    .tap_live         (tap_live),
-    .bist_hold        (bist_hold),
-    .bist_en          (bist_en),
-    .bist_quiesce     (bist_quiesce),
-    .bist_wr          (bist_wr),
-    .bist_rd          (bist_rd),
-    .bist_addr        (bist_addr),
-    .bist_bg          (bist_bg),
-    .bist_val         (bist_val),
-    .bist_clear       (bist_clear),
-    .bist_quiesce_ack (bist_quiesce_ack),
-    .bist_fail        (bist_fail),
-    .lb_fail          (lb_fail),
-    .done             (done),
-    .running          (running),
-    .fail             (fail)
-  );
+  ovf_bist_ctrl dut (.*);
 
   // camera acknowledges
   // ack_hold keeps camera w from acknowledging, which holds the run in QUIESCE.
