@@ -12,26 +12,26 @@ document, and their behaviour in the Jonquil-OVF specification.
 The block's geometry is that of release 2.0, measured on the layouts of
 run 12 (runs/12_trunk_tapers.rst, commit 2f9154c). It covers the outline,
 rows, partitions, pins, supply shapes and taps, keep-outs, fill margins,
-the core clock's trunk and the antenna diodes. The register on each
-partition's quiesce acknowledge (commit 705f8aa) came after run 12 and is
-not in its layouts. The figures of drop, tap currents, current density,
-insertion, views, density and the fill bound, and those of what is not
-signed off, are still those of the release 1.1 run of commit 5e99e98
-(runs/09_rails_and_extra_rules.rst), whose layouts are those of run 08
-(runs/08_fill_views_capture.rst), until the release 2.0 run replaces them.
-The other figures come from the release 1.0 run of commit 5fff47b
-(runs/07_closure_and_release.rst) and were not measured again. A figure
-marked with a run comes from that run. Positions are in um from the
-block's lower-left corner, and pin positions are the centres of the pin
-shapes in run 12's DEF. The LEF of the views
-(``build/views/ovf_top/ovf_top.lef``) is the exact reference for every pin
-and obstruction.
+the core clock's trunk and the antenna diodes. The release layouts of
+run 13 (runs/13_closure_2_0.rst) keep that geometry (their DEFs give both
+levels the same pins, die area and partition placements as run 12's) and
+add the register on each partition's quiesce acknowledge, placed beside the
+partition's pin (commit 705f8aa). Every other figure comes from the release 2.0 run,
+run 14: one ``make release THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout
+of commit 0f306fb, whose DEFs are identical to run 13's. This covers the
+drop, tap currents, current density, insertion, scan chains, BIST, views,
+density and the fill bound, and the figures of what is not signed off. A
+figure marked with another run comes from that run and was not measured
+again. Positions are in um from the block's lower-left corner, and pin
+positions are the centres of the pin shapes in run 12's DEF. The LEF of
+the views (``build/views/ovf_top/ovf_top.lef``) is the exact reference for
+every pin and obstruction.
 
 Outline and placement
 ---------------------
 
 The outline is 4423.68 x 2215.08 um (9,798,805 um2, ``die_area_um2`` of
-run 12's sign-off), with the origin of the LEF and GDS at its lower-left
+run 14's sign-off), with the origin of the LEF and GDS at its lower-left
 corner. The block was built and signed off in R0 (N), with the partitions
 to the north, and no other orientation was checked, so it must be placed in
 R0.
@@ -175,25 +175,28 @@ VSS, 15 um high, broken only around the VDD taps. Chip TopMetal2 of the
 other rail that runs along either edge must therefore keep 5 um from it
 (TM2.bR, for wires over 5 um wide on a run of more than 50 um).
 
-With those ideal sources, the release 1.1 sign-off measured a static drop
-of 0.48% on VDD and 0.66% on VSS at 181.5 mW of workload power. The
-partition's drop and the top's, summed and scaled to 1.25 times that power,
-came to 8.9 mV on VDD and 10.5 mV on VSS against the specification's 24 mV
-(2%). At that power (226.9 mW) release 1.1's taps carried the currents
-below (``make ir-em-report``), numbered west to east, odd on the north edge
-and even on the south.
+With those ideal sources, the top's sign-off in run 14 measured a static
+drop of 4.63 mV (0.39%) on VDD and 6.45 mV (0.54%) on VSS at 158.1 mW of
+workload power, and the partition's 1.08 mV (0.09%) on VDD. The partition's
+drop and the top's, summed and scaled to 1.25 times that power, came to
+7.1 mV on VDD and 8.7 mV on VSS against the specification's 24 mV (2%). At
+that power (197.6 mW) the taps carried the currents below
+(``make ir-em-report``, build/reports/ir_em/ovf_top.txt), numbered west to
+east, odd on the north edge and even on the south.
 
 ===== ===== ===== ===== ===== ===== ===== =========
 rail  1     2     3     4     5     6     total mA
 ===== ===== ===== ===== ===== ===== ===== =========
-VDD   34.0  27.7  34.9  34.3  33.0  25.1  189.0
-VSS   26.4  34.1  32.6  37.6  26.5  31.7  189.0
+VDD   29.2  24.7  28.9  30.7  27.7  23.4  164.6
+VSS   21.1  27.6  28.1  33.0  23.5  31.3  164.6
 ===== ===== ===== ===== ===== ===== ===== =========
 
-In release 1.1 the worst current density inside the block at that power
-was 0.569 of 60% of the LEF's DC limit, on a Metal1 VDD rail under the core
-clock trunk's buffers at W/2, judged on the project's line model of the
-rails; off the rails the worst was 0.447, a TopVia1 stack at a VSS tap.
+At that power the worst current density inside the block was 0.414 of 60%
+of the LEF's DC limit, on a Metal1 VDD rail of the partition, judged on the
+project's line model of the rails. In the top the worst was 0.338, on the
+Metal1 VSS rail under the core clock trunk's split buffers at W/2. Off the
+rails the worst was 0.304, the TopVia1 stack at the south VSS tap at
+x = 734.82 um.
 The chip's own grid drop up to the taps comes on top of these figures.
 
 Routing, halos and keep-outs
@@ -270,7 +273,8 @@ The root stands just north of the line buffers, and two repeaters on the
 trunk row under the partitions lead east to the split, midway between the
 outer partitions' clock pins. The top's own tree hangs from a tap one row
 below the split. The tap is fed from the same net as the split buffers
-through delay cells (``sg13g2_dlygate4sd1_1``, five in run 12) that
+through delay cells (five ``sg13g2_dlygate4sd1_1`` in run 12, four of them
+and an ``sg13g2_buf_1`` in run 14) that
 balance the top's registers to the partitions' at the fast corner. In the
 table x is a buffer's centre and y the bottom of its row.
 
@@ -315,34 +319,40 @@ where the spacing allows. In run 12 six pieces stay at the default width,
 none longer than 1.04 um: the entries into the four partitions' pins, one
 at the port and one at the west split buffer's input.
 
-The core clock reaches 18,749 clock pins across both levels, those of the
-flops of the top and the partitions and those of the 18 macros. Its
-insertion from the ``core_clk`` pin, taken as the mean of early and late
-arrival at each pin, is as follows in the release 1.1 run's flat timing of
-the func mode.
+The core clock reaches 15,777 clock pins across both levels, 15,721 of
+them on the flops of the top and the partitions and 56 on the 18 macros.
+Its insertion at the flops from the ``core_clk`` pin, taken as the mean of
+early and late arrival at each pin, is as follows in run 14's flat timing
+of the func mode.
 
 =================  ==========  ==========  ==========  ==========
 corner             least (ns)  mean (ns)   most (ns)   skew (ns)
 =================  ==========  ==========  ==========  ==========
-slow_1p08V_125C    2.249       2.369       2.565       0.316
-typ_1p20V_25C      1.519       1.594       1.705       0.186
-fast_1p32V_m40C    1.085       1.142       1.219       0.134
+slow_1p08V_125C    2.503       2.638       2.833       0.330
+typ_1p20V_25C      1.686       1.766       1.868       0.182
+fast_1p32V_m40C    1.210       1.256       1.327       0.117
 =================  ==========  ==========  ==========  ==========
 
-Least, most and skew are from build/flat_timing/flat_timing.txt, and the
-mean over the 18,693 flop clock pins is from
-build/flat_timing/func/<corner>/clock_pins.tsv, both of the release 1.1
-run. For balancing, the chip should treat the ``core_clk`` pin as a sink
-with the mean insertion (2.369 ns slow, 1.142 ns fast).
+The figures are taken over the flop clock pins of
+build/flat_timing/func/<corner>/clock_pins.tsv, and the most agrees with
+build/flat_timing/flat_timing.txt. The banks' clock pins in the partitions
+are fed from higher up the tree, so by design they arrive ahead of the
+flops (from 2.174 ns slow and 1.081 ns fast). Over all pins,
+flat_timing.txt therefore gives a least of 2.174, 1.483 and 1.081 ns and a
+skew of 0.660, 0.385 and 0.246 ns at the slow, typical and fast corners.
+For balancing, the chip should treat the ``core_clk`` pin as a sink with
+the flops' mean insertion (2.638 ns slow, 1.256 ns fast).
 
 The port budgets below count from the mean clock arrival at the block's
 registers (constraints/ovf_top/ports.sdc). The flat timing takes that mean
 over both levels, as in the table. The block's own sign-off and the SDC of
 its views see the partitions as timing models and take the mean over the
-top's 2,989 flops, which the same files put at 2.492 ns slow and 1.161 ns
-fast. The top's tree is balanced to the partitions at the fast corner, so
-at the slow corner the top's flops come about 0.1 ns after the partitions'. A chip register balanced to the mean insertion therefore sees the
-budgets as written, to within those differences.
+top's 2,965 flops, which the same files put at 2.764 ns slow and 1.284 ns
+fast. The top's tree is balanced to the partitions at the fast corner, where
+the top's flops come 0.04 ns after the partitions'. At the slow corner they
+come 0.16 ns after them (2.764 against 2.608 ns). A chip register balanced
+to the mean insertion therefore sees the budgets as written, to within
+those differences.
 
 The camera, APB and TAP clocks were not measured in this way. In
 sign-off's constraints the camera ports have no reference register in the
@@ -468,7 +478,7 @@ Scan
 Every flop of the core, camera and APB domains is a mux-D scan flop, and
 the TAP's flops are on no chain. There are 29 chains, each in one clock
 domain, which the top brings to ``scan_in[k]`` and ``scan_out[k]``. No
-chain is inverted. The lengths were traced on run 06's final netlists
+chain is inverted. The lengths were traced on run 14's final netlists
 (``make scan-shift-top``, build/tests/scan/top/chains.rpt).
 
 .. list-table::
@@ -482,7 +492,7 @@ chain is inverted. The lengths were traced on run 06's final netlists
    * - 0 to 5
      - ``u_cam_n``
      - 0 to 4 ``core_clk``, 5 ``cam_n_clk``
-     - 785, 785, 785, 785, 786, 287
+     - 637, 638, 638, 638, 638, 287
    * - 6 to 11
      - ``u_cam_e``
      - 6 to 10 ``core_clk``, 11 ``cam_e_clk``
@@ -498,16 +508,16 @@ chain is inverted. The lengths were traced on run 06's final netlists
    * - 24 to 27
      - top
      - ``core_clk``
-     - 747, 747, 747, 748
+     - 741, 741, 741, 742
    * - 28
      - top
      - ``apb_pclk``
      - 92
 
-The chains hold 19,933 flops. Shift runs at 25 MHz (40 ns on every clock)
+The chains hold 16,961 flops. Shift runs at 25 MHz (40 ns on every clock)
 with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses the reset
 synchronizers and opens the clock gates, and ``scan_en`` selects the scan
-input of every flop. A load of the longest chain takes 786 cycles, 31.4 us.
+input of every flop. A load of the longest chain takes 742 cycles, 29.7 us.
 For the capture, ``scan_en`` falls with the clocks stopped, and the tester
 pulses ``core_clk``, then each camera clock in turn, then ``apb_pclk``, one
 pulse each and at least 40 ns apart, with ``tap_tck`` still and every reset
@@ -516,11 +526,12 @@ reset synchronizers bypassed. The ``capture`` constraints time every clock at
 40 ns, and a path between two clocks keeps the one-core-period bound that
 every crossing has, since no pulse both launches and captures it. The
 patterns must be generated for this order of pulses.
-The shift simulation on the release 1.0 run's final netlists drove every
+The shift simulation on run 14's final netlists drove every
 clock, ``tap_tck`` included, from one 40 ns clock in phase, with
 ``tap_tms`` at 1, and changed ``scan_in`` and read ``scan_out`` at the
-falling edge. It passed (``SCAN PASS: 29 chains of 92 to 786 flops,
-27511 bits out as shifted in over 1636 cycles``). In functional use both pins are held at 0.
+falling edge. It passed (``SCAN PASS: 29 chains of 92 to 742 flops,
+27931 bits out as shifted in over 1548 cycles, none unknown``). In
+functional use both pins are held at 0.
 
 TAP
 ~~~
@@ -559,9 +570,9 @@ tester can follow, is:
 2. Go to Run-Test/Idle, load ``BIST_CTRL`` (IR 1000) and shift DR 01
    (START).
 3. Load ``BIST_STATUS`` (IR 1001) and capture it every few microseconds.
-   A run takes about 90 us (specification), and the netlist simulation saw
-   ``DONE`` first at its capture 96.4 us after START, the captures being
-   5 us apart.
+   A run takes about 90 us (specification), and run 14's netlist
+   simulation saw ``DONE`` first at its capture 96.4 us after START, the
+   captures being 5 us apart.
 4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0.
 
 ``FAIL`` bit 4p + b is bank b of partition p, and bits 16 and 17 are the
@@ -576,9 +587,10 @@ u_cam_s    8           9           10          11
 u_cam_w    12          13          14          15
 =========  ==========  ==========  ==========  ==========
 
-On the release 1.0 run's final netlist the BIST read ``FAIL`` 0x00000,
-and with a cell stuck at 1 planted in ``u_cam_s`` bank o0 it read 0x00400
-(bit 10). During a run the ``BIST`` bit of the ``STATUS`` register is 1.
+On run 14's final netlist the BIST read ``FAIL`` 0x00000, and with a
+cell stuck at 1 planted in ``u_cam_s`` bank o0 (address 165, bit 13) it
+read 0x00400 (bit 10). During a run the ``BIST`` bit of the ``STATUS``
+register is 1.
 ``tap_trst_n``, ABORT or ``core_rst_n`` ends a run.
 
 Views and constraints
@@ -587,9 +599,10 @@ Views and constraints
 ``make views`` writes the views of both levels into
 ``build/views/ovf_top/`` and ``build/views/ovf_cam/`` from the files that
 the sign-off runs read, and lists them with their SHA-256 in
-``build/views/MANIFEST.txt``. The corners are slow_1p08V_125C (slow),
-typ_1p20V_25C (typ) and fast_1p32V_m40C (fast). The line buffer's fast
-Liberty is the kit's at -55 °C, since the kit has none at -40 °C.
+``build/views/MANIFEST.txt`` (44 files in run 14). The corners are
+slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
+The line buffer's fast Liberty is the kit's at -55 °C, since the kit has
+none at -40 °C.
 
 .. list-table::
    :header-rows: 1
@@ -679,12 +692,13 @@ kit's spacing.
 
 The densities below are from the kit's density deck as sign-off ran it
 (``density = true``), before fill on the release 1.0 layout and after fill
-on the release 1.1 layout. The global rules are 35% to 55% on Activ, at
+on run 14's (density.log in build/signoff/full_cam/drc and
+build/signoff/full_top/drc). The global rules are 35% to 55% on Activ, at
 least 15% on GatPoly, 35% to 60% on Metal1 to Metal5 and 25% to 70% on
 TopMetal1 and TopMetal2. Any 800 um window must hold 25% to 65% of Activ
 and 25% to 75% of each of Metal1 to Metal5. Before fill the deck reported
-the windows below 25% (least shown). After fill it reported none on either
-level.
+the windows below 25% (least shown). After fill, in run 14, it reported
+none on either level.
 
 .. list-table:: Density in percent, global (least window below 25%), from the kit's density deck
    :header-rows: 1
@@ -698,57 +712,60 @@ level.
    * - Activ
      - 30.13
      - 28.94
-     - 41.43
-     - 41.19
+     - 41.27
+     - 40.99
    * - GatPoly
      - 19.13
      - 18.88
-     - 26.14
-     - 26.29
+     - 26.11
+     - 25.75
    * - Metal1
      - 24.73 (21.89)
      - 23.41 (19.22)
-     - 39.83
-     - 39.45
+     - 39.68
+     - 39.12
    * - Metal2
      - 14.66 (9.66)
      - 13.01 (4.58)
-     - 42.13
-     - 41.71
+     - 42.43
+     - 41.55
    * - Metal3
      - 18.47 (13.51)
      - 16.80 (6.97)
-     - 41.39
-     - 40.44
+     - 42.23
+     - 41.05
    * - Metal4
      - 16.27 (9.23)
      - 14.25 (3.23)
-     - 47.86
-     - 47.20
+     - 47.61
+     - 46.79
    * - Metal5
      - 15.40 (13.09)
      - 14.22 (8.35)
-     - 49.18
-     - 46.25
+     - 49.00
+     - 46.35
    * - TopMetal1
      - 9.92
      - 11.03
-     - 48.69
-     - 48.03
+     - 48.46
+     - 47.81
    * - TopMetal2
      - 0.00
      - 30.18
-     - 37.57
-     - 61.68
+     - 37.66
+     - 61.98
 
 Sign-off's extraction does not see the fill, so the signed-off timing,
 power and drop are those of the layout without it. ``make fill-bound``
 times each level once with every fill shape as grounded metal, an upper
-bound on its capacitance. Setup slack falls from 0.705 to 0.690 ns in the
-partition and from 0.457 to 0.168 ns at the top, and hold gets no worse
-(doc/plan.rst, Fill). The views carry the timing without fill, so the
-chip's own timing should keep 0.29 ns of setup margin on the block's
-register-file read path.
+bound on its capacitance. In run 14 the worst setup slack at the slow
+corner falls from 0.901 to 0.674 ns in the partition and from 0.325 to
+0.112 ns at the top. The top's worst path is the register-file read path
+(``u_regs.u_regs_core.resp_data[7]``). Hold at the fast corner gets no
+worse, going from 0.115 to 0.119 ns in the partition and from 0.089 to
+0.091 ns at the top (doc/plan.rst, Fill). The views carry the timing
+without fill, so the chip's own timing should keep 0.21 ns of setup margin
+on the block's register-file read path.
 
 Antenna
 -------
@@ -759,12 +776,12 @@ input of ``u_cam_w`` read a ratio of 335 against 200 in run 06. A diode
 (``sg13g2_antennanp``) now stands beside each of the 716 inputs of the four
 partitions other than ``core_clk``, on the pin's net
 (flow/scripts/partition_diodes.tcl).
-In run 12 the router added 100 more diodes and some jumpers, and the
-signed-off top has no antenna violation.
+In run 14's layout the router added 101 more diodes and some jumpers, and
+the signed-off top has no antenna violation.
 
-The top's ports have no diode of their own, except 34 inputs where the
-router put one (``hgt_strip[0:1]``, thirteen ``hgt_data`` bits and
-nineteen ``scan_in`` bits). The camera
+The top's ports have no diode of their own, except 21 inputs where the
+router put one (``hgt_strip[0:1]``, ten ``hgt_data`` bits and nine
+``scan_in`` bits). The camera
 clock ports lead straight to the partitions' ``cam_clk`` pins and share
 their diodes. The LEF
 gives each pin its antenna data (gate area, partial metal and cut area,
@@ -781,24 +798,26 @@ Not signed off or not checked
   are not bounded, though fill carries no current.
 * The kit's extra DRC rules are left out of the sign-off, as its release
   bars leave them out at this size. Run alone on the filled GDS of the
-  release layouts (run 09), they found nothing at either level, the
-  latch-up rules LU.c and LU.c1 included. The top's run reads each
+  release layouts (run 13, whose layouts run 14 keeps), they found nothing
+  at either level, the latch-up rules LU.c and LU.c1 included (2,077 s for
+  the partition, 3,262 s for the top). The top's run reads each
   partition as a black box, which its own run covers.
 * The drop solver joins each cell's supply pin to the grid under it by
   links of 1 mOhm, which bridge the Metal1 rails along rows of abutted
   cells. Its drop figures therefore leave out the rails' own drop between
-  their via stacks, at most 0.81 mV at 1.25 times the workload on the
-  project's line model of the rails, and the project judges Metal1 current
-  density on that model rather than on the solver's rail currents
-  (checks/README.rst).
+  their via stacks, at most 1.15 mV (the partition's VDD) at 1.25 times
+  the workload on the project's line model of the rails, and the project
+  judges Metal1 current density on that model rather than on the solver's
+  rail currents (checks/README.rst).
 * The block was never checked in a chip, for DRC at its edges, antenna on
   the chip's wires or drop through the chip's grid.
-* Flat hold at the fast corner is +0.078 ns. In run 07 the four partition
+* Flat hold at the fast corner is +0.061 ns. In run 07 the four partition
   clock pins arrived within 8 ps of each other, although the trunk's
   branches were not of equal length. Nor are they in run 12, where the
   nets of the trunk's west half, from the split to the buffers of
   ``u_cam_n`` and ``u_cam_e``, are 2,679 um long and those of its east
-  half 2,623 um.
+  half 2,623 um. In run 14 the mean arrivals at the four partitions'
+  flops lie within 22 ps of each other at the slow and the fast corner.
 * Insertion delays are given for the core clock only.
 * Capture is timed, but the scan check simulates shift alone with the TAP
   in Test-Logic-Reset, and no capture pattern was simulated.
