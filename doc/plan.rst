@@ -826,7 +826,7 @@ Release 1.1's RTL was frozen at commit 72e3411. The first full pass of
 that RTL (run 06) took both levels through routing, repair and sign-off,
 and none of its findings called for a change of the RTL.
 
-RTL freeze 2.0 is at commit 102f47b, the last change to ``rtl/``. It holds
+RTL freeze 2.0 is at commit 102f47b. It holds
 two changes against release 1.1: the x and y terms of the depth sums
 stepped along the raster (commit e9b8bfb) and the BIST collars' write words
 held as their two parity values (commit 102f47b). At that RTL the locked
