@@ -68,6 +68,7 @@ ADDR_CTRL = 0x004
 ADDR_PRIME_LIMIT = 0x00C
 ADDR_NORM_S = 0x010
 ADDR_COMMIT = 0x014
+ADDR_W_FLOOR = 0x018
 
 
 def addr_view(camera, axis):
@@ -92,6 +93,7 @@ class RegisterFile:
         self.ctrl = 0xF
         self.prime_limit = 0x0040
         self.norm_s = 0
+        self.w_floor = 0
         self.view = [[0, 0, 0] for _ in CAMERAS]
         self.shadow = [[CoefSet() for _ in range(COEF_SETS)] for _ in CAMERAS]
         self.active = [[CoefSet() for _ in range(COEF_SETS)] for _ in CAMERAS]
@@ -108,6 +110,8 @@ class RegisterFile:
             self.norm_s = data & 0xFFFF
         elif addr == ADDR_COMMIT:
             self.pending |= data & 0xF
+        elif addr == ADDR_W_FLOOR:
+            self.w_floor = data & 0x3FF
         elif 0x020 <= addr < 0x060 and (addr & 0xF) < 0xC:
             camera, offset = divmod(addr - 0x020, 16)
             self.view[camera][offset // 4] = signed(data, 16)
@@ -136,8 +140,11 @@ class RegisterFile:
                 for c in range(len(CAMERAS))]
 
 
-def config_writes(ctrl, prime_limit, norm_s, cameras):
+def config_writes(ctrl, prime_limit, norm_s, cameras, w_floor=None):
+    """Register writes of a strip. Without w_floor, W_FLOOR keeps its reset value 0."""
     writes = [(ADDR_CTRL, ctrl), (ADDR_PRIME_LIMIT, prime_limit), (ADDR_NORM_S, norm_s)]
+    if w_floor is not None:
+        writes.append((ADDR_W_FLOOR, w_floor))
     for c, camera in enumerate(cameras):
         for axis in range(3):
             writes.append((addr_view(c, axis), camera.view[axis] & 0xFFFFFFFF))
@@ -394,12 +401,16 @@ def view_terms(view):
     return tuple(component >> 5 for component in view)
 
 
-def facing_weight(normal, view):
+def apply_floor(weight, w_floor):
+    return 0 if weight < w_floor else weight
+
+
+def facing_weight(normal, view, w_floor=0):
     if normal is None:
         return 0
     vx, vy, vz = view_terms(view)
     dot = normal[0] * vx + normal[1] * vy + normal[2] * vz
-    return clamp(dot >> 8, 0, 1023)
+    return apply_floor(clamp(dot >> 8, 0, 1023), w_floor)
 
 
 def blend(weights, values):
@@ -423,8 +434,11 @@ class StripResult:
 
 
 def fuse_strip(cameras, norm_s, heights, camera_images, in_sync=(True,) * 4,
-               lerp_function=lerp, normal_function=surface_normal):
-    """Fused strip. camera_images[c] holds the N + 14 rows of camera strip c."""
+               lerp_function=lerp, normal_function=surface_normal, w_floor=0):
+    """Fused strip. camera_images[c] holds the N + 14 rows of camera strip c.
+
+    facing holds the clamped weights before the floor, as the sample files carry them.
+    """
     rows = len(heights)
     samples = []
     for cam, image, sync in zip(cameras, camera_images, in_sync):
@@ -442,7 +456,7 @@ def fuse_strip(cameras, norm_s, heights, camera_images, in_sync=(True,) * 4,
             w = facing_weight(normal, cam.view)
             facing[c][y][x] = w
             sample = samples[c][y][x]
-            weights.append(w if sample.ok else 0)
+            weights.append(apply_floor(w, w_floor) if sample.ok else 0)
             values.append(sample.value)
         fused[y][x] = blend(weights, values)
     return StripResult(samples, facing, fused)

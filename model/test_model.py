@@ -14,6 +14,7 @@ import ovf_model as model  # noqa: E402
 CASES_DIR = gen_cases.CASES_DIR
 CASE_NAMES = ("workload_a", "workload_b", "odd3", "odd5", "edges",
               "commit_a", "commit_b", "flat", "steep")
+FLOOR_NAMES = ("floor/tie", "floor/raised", "floor/full")
 REALISTIC = gen_cases.realistic_cameras()
 
 
@@ -299,6 +300,48 @@ def test_facing_weight_clamps():
     assert model.facing_weight((-511, -511, 511), (-32768, -32768, 32767)) == 1023
 
 
+# Facing-weight floor
+
+def test_floor_zero_keeps_every_weight():
+    rng = random.Random(29)
+    for _ in range(5000):
+        normal = model.surface_normal(rng.randrange(-3000, 3001), rng.randrange(-3000, 3001),
+                                      rng.randrange(0, 2000))
+        view = tuple(rng.randrange(-32768, 32768) for _ in range(3))
+        assert model.facing_weight(normal, view, 0) == model.facing_weight(normal, view)
+
+
+def test_floor_zero_fuses_as_before():
+    _, registers, heights, images, _, expect = load_case("odd5")
+    cameras = registers.strip_start()
+    default = model.fuse_strip(cameras, registers.norm_s, heights, images)
+    floored = model.fuse_strip(cameras, registers.norm_s, heights, images, w_floor=0)
+    assert floored.fused == default.fused
+    assert [i << 16 | w for row in floored.fused for i, w in row] == expect
+
+
+def test_floor_keeps_equal_weight():
+    normal = model.surface_normal(0, 0, gen_cases.NORM_S)
+    view = REALISTIC[0].view
+    weight = model.facing_weight(normal, view)
+    assert 0 < weight < 1023
+    assert model.facing_weight(normal, view, weight) == weight
+    assert model.facing_weight(normal, view, weight + 1) == 0
+    assert model.facing_weight(normal, view, weight - 1) == weight
+    assert model.facing_weight((0, 0, 511), (0, 0, 32767), 1023) == 1023
+    assert model.facing_weight((0, 0, 511), (0, 0, 16384), 1023) == 0
+    assert model.apply_floor(0, 0) == 0
+
+
+def test_floor_above_every_weight_gives_zero():
+    _, registers, heights, images, samples, _ = load_case("odd3")
+    cameras = registers.strip_start()
+    assert max(word >> 16 & 0xFFFF for s in samples for word in s) < 1023
+    result = model.fuse_strip(cameras, registers.norm_s, heights, images, w_floor=1023)
+    assert all(pixel == (0, 0) for row in result.fused for pixel in row)
+    assert model.blend([0, 0, 0, 0], [7, 8, 9, 10]) == (0, 0)
+
+
 def test_row_out_of_sync_drops_its_weight():
     meta, registers, heights, images, samples, _ = load_case("odd5")
     cameras = registers.strip_start()
@@ -375,9 +418,26 @@ def test_register_sign_extension_and_errors():
     assert target.m[1][2] == -32768
     assert (target.lo, target.hi) == (0x14, 0xC8)
     assert registers.view[2][1] == -8192
-    for addr in (model.addr_coef(0, 0, 13), 0x000, 0x018):
+    for addr in (model.addr_coef(0, 0, 13), 0x000, 0x01C):
         with pytest.raises(ValueError):
             registers.write(addr, 1)
+
+
+def test_floor_register():
+    registers = model.RegisterFile()
+    assert registers.w_floor == 0
+    registers.write(model.ADDR_W_FLOOR, 0xFFFFFFFF)
+    assert registers.w_floor == 0x3FF
+    registers.write(model.ADDR_W_FLOOR, 0x00000C25)
+    assert registers.w_floor == 0x025
+
+
+def test_config_without_floor_is_release_2_0():
+    writes = model.config_writes(0xF, 0x40, 800, REALISTIC)
+    assert model.ADDR_W_FLOOR not in [addr for addr, _ in writes]
+    floored = model.config_writes(0xF, 0x40, 800, REALISTIC, 0)
+    assert floored[3] == (model.ADDR_W_FLOOR, 0)
+    assert floored[:3] + floored[4:] == writes
 
 
 def test_missing_sets_give_errors():
@@ -502,7 +562,101 @@ def test_commit_cases_differ_only_in_coefficients():
     assert sum(a != b for a, b in zip(expect_a, expect_b)) > 0.9 * len(expect_a)
 
 
+# Floor cases
+
+def case_floor(name):
+    config = read_hex(CASES_DIR / name / "config.hex")
+    floors = [word & 0xFFFFFFFF for word in config if word >> 32 == model.ADDR_W_FLOOR]
+    assert len(floors) == 1
+    return floors[0]
+
+
+def floored_blend(samples, index, w_floor, kept=lambda w, f: w >= f):
+    weights = []
+    values = []
+    for s in samples:
+        word = s[index]
+        weight = word >> 16 & 0xFFFF
+        ok = word >> 32 & 1 and kept(weight, w_floor)
+        weights.append(weight if ok else 0)
+        values.append(word & 0xFFFF)
+    intensity, weight = model.blend(weights, values)
+    return intensity << 16 | weight
+
+
+@pytest.mark.parametrize("name", FLOOR_NAMES)
+def test_floor_case_format(name):
+    meta, registers, _, _, samples, expect = load_case(name)
+    config = read_hex(CASES_DIR / name / "config.hex")
+    assert meta[6] == len(config) == 3 + 1 + 12 + 4 * model.COEF_SETS * 13 + 1
+    assert config[3] >> 32 == model.ADDR_W_FLOOR
+    assert registers.w_floor == case_floor(name)
+    assert all(word < 2**33 and word >> 16 & 0xFFFF <= 1023 for s in samples for word in s)
+    for index, fused in enumerate(expect):
+        assert fused == floored_blend(samples, index, registers.w_floor)
+
+
+@pytest.mark.parametrize("name", FLOOR_NAMES)
+def test_floor_case_matches_model(name):
+    assert sample_mismatches(name) == 0
+    _, registers, heights, images, _, expect = load_case(name)
+    cameras = registers.strip_start()
+    result = model.fuse_strip(cameras, registers.norm_s, heights, images,
+                              w_floor=registers.w_floor)
+    assert [i << 16 | w for row in result.fused for i, w in row] == expect
+
+
+@pytest.mark.parametrize("name", FLOOR_NAMES)
+def test_floor_case_has_ties(name):
+    samples = load_case(name)[4]
+    w_floor = case_floor(name)
+    weights = [word >> 16 & 0xFFFF for s in samples for word in s if word >> 32 & 1]
+    assert sum(w == w_floor for w in weights) >= 20
+    assert sum(w < w_floor for w in weights) >= 1000
+    if w_floor < 1023:
+        assert sum(w > w_floor for w in weights) >= 1000
+    assert len(set(weights)) > 200
+
+
+def test_full_floor_case():
+    meta, registers, _, _, samples, expect = load_case("floor/full")
+    assert registers.w_floor == 1023
+    weights = [word >> 16 & 0xFFFF for s in samples for word in s if word >> 32 & 1]
+    assert min(weights) < 100
+    kept = [sum(s[i] >> 32 & 1 and s[i] >> 16 & 0xFFFF == 1023 for s in samples)
+            for i in range(meta[0] * model.WIDTH)]
+    assert set(kept) == {0, 1, 2, 3, 4}
+    assert all((fused == 0) == (count == 0) for fused, count in zip(expect, kept))
+    assert max(fused & 0xFFFF for fused in expect) == 4 * 1023 << 4
+
+
+def test_mid_strip_floor_pair():
+    folder_a = CASES_DIR / "floor/tie"
+    folder_b = CASES_DIR / "floor/raised"
+    for name in ["height.hex"] + [f"cam_{c}.hex" for c in model.CAMERAS] + \
+            [f"sample_{c}.hex" for c in model.CAMERAS]:
+        assert (folder_a / name).read_text() == (folder_b / name).read_text()
+    config_a = read_hex(folder_a / "config.hex")
+    config_b = read_hex(folder_b / "config.hex")
+    assert [a != b for a, b in zip(config_a, config_b)] == [i == 3 for i in range(len(config_a))]
+    assert case_floor("floor/tie") < case_floor("floor/raised")
+    expect_a = read_hex(folder_a / "expect.hex")
+    expect_b = read_hex(folder_b / "expect.hex")
+    # each row holds pixels that tell the two floors apart
+    for y in range(gen_cases.FLOOR_ROWS):
+        row = slice(y * model.WIDTH, (y + 1) * model.WIDTH)
+        assert sum(a != b for a, b in zip(expect_a[row], expect_b[row])) > model.WIDTH // 2
+
+
 # A wrong formula must be caught
+
+def test_inclusive_floor_is_caught():
+    samples = load_case("floor/tie")[4]
+    expect = load_case("floor/tie")[5]
+    w_floor = case_floor("floor/tie")
+    wrong = [floored_blend(samples, i, w_floor, lambda w, f: w > f) for i in range(len(expect))]
+    assert sum(a != b for a, b in zip(wrong, expect)) >= 20
+
 
 def test_wrong_lerp_is_caught():
     def lerp_truncating(a, b, f):
