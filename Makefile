@@ -690,6 +690,7 @@ include checks/boundary.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ==============================================================================
 # Sign-off of both levels
@@ -741,18 +742,29 @@ signoff: $(TOP)/stamps/gds.stamp
 	done; \
 	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }
 
-# The release: both levels signed off with the release bars and every own
-# check, then the hand-off views, the grid report at peak load and the
-# bound on the fill's timing
-.PHONY: release
+# The release, 2.1: release 2.0 built, the ECO applied to its routed top,
+# the partition and the ECO's top signed off with the release bars and every
+# own check run on the ECO's top, then the hand-off views, the grid report at
+# peak load and the bound on the fill's timing. release-2.0 is release 2.0's
+# own run on the same checkout, whose top is the ECO's start.
+.PHONY: release release-2.0
 release:
+	@set -e; start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release-2.1 RELEASE=1; \
+	$(MAKE) --no-print-directory views-eco; \
+	$(MAKE) --no-print-directory ir-em-report-eco; \
+	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=cam; \
+	$(MAKE) --no-print-directory fill-bound-eco; \
+	echo "release: 2.1 signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
+
+release-2.0:
 	@set -e; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff RELEASE=1; \
 	$(MAKE) --no-print-directory views; \
 	$(MAKE) --no-print-directory ir-em-report; \
 	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=cam; \
 	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=top; \
-	echo "release: signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
+	echo "release-2.0: signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
 
 # ==============================================================================
 # Cells by unit
@@ -838,7 +850,7 @@ test-floorplan: $(CAM)/stamps/def.stamp
 
 # Every step runs in order, and a failed one fails the target. With make -k
 # the later steps still run.
-CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
+CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top signoff-ci-eco ci-flow early-cam early-top check-floorplan
 KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
 
 ci:

@@ -2,6 +2,7 @@
 
 IR_EM_DIR  ?= $(BUILD)/reports/ir_em
 IR_EM_NEAR  = 0.8
+IR_EM_TOP_CONFIG ?= signoff/ovf_top.toml
 
 # $(call ir_em_report,NAME,LEVEL,SIGNOFF,OPTIONS)
 ir_em_report = python3 scripts/ir_em_report.py --name $(1) --level $(2) --signoff $(3) \
@@ -25,5 +26,5 @@ ir-em-report:
 	wait; status=0; \
 	$(call ir_em_report,ovf_cam,partition,$(CAM_SIGNOFF)) || status=1; \
 	$(call ir_em_report,ovf_top,top,$(TOP_SIGNOFF),--sources $(IR_EM_DIR)/ovf_top_sources.tsv \
-	  --config signoff/ovf_top.toml) || status=1; \
+	  --config $(IR_EM_TOP_CONFIG)) || status=1; \
 	exit $$status
