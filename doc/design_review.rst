@@ -12,7 +12,9 @@ C7). C8 to C12 are faults of the release 1.0 hand-off and its checks that
 came up in the work on release 1.1, each with its failing case. The plan for
 release 2.0, which recovers area with the same function, was reviewed
 against the specification and release 1.1's RTL (A1 to A5), and run 11's
-check of the partition's Liberty view against flat timing gave A6.
+check of the partition's Liberty view against flat timing gave A6. The plan
+for release 2.1, the facing-weight floor made as an ECO on release 2.0's
+routed top, was reviewed in the same way (E1 to E9).
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -315,3 +317,48 @@ plusargs (tb/README.rst describes them).
      - minor
      - Each acknowledge is registered at the top beside its partition's pin before the AND, so the acknowledge counts one core cycle later (a change after RTL freeze 2.0, commit 705f8aa).
      - ``make boundary-timing`` (run 13) and the locked testbench
+   * - E1
+     - The sweep removes release 2.0's gates of every replaced cone (the weight clamps, the read data's bits 9:0, the error decode of 0x018 and the IDCODE's capture bit), and the plan's exceptions named none of them. Sign-off's frozen check of placement then fails on every removed start cell.
+     - serious
+     - The sweep writes the names of the cells it removes, and they are listed as exceptions with their reason. The list is committed with its generator, and the targets bound the cells removed by the sweep's count.
+     - the frozen check of ``make signoff-eco``, run with the list and once without it, where it must fail
+   * - E2
+     - A new flop joined to a clock leaf loads it, so every flop on that leaf is clocked a few ps later. Hold paths into those flops and setup paths out of them lose slack on nets that a repair of the touched nets alone never looks at.
+     - serious
+     - The leaf is chosen by its sinks' hold slack. After the clock join the whole top is timed with sign-off's extraction, and the routed repair takes every failing path.
+     - the timing checks of ``make signoff-eco`` in every mode and corner and the flat timing script on the ECO's top, with the ten worst hold paths of the changed leaves in the run record
+   * - E3
+     - A bound of twice the patch's synthesized cells could be read two ways, and the copied cones alone can reach twice the RTL difference before any buffer is added.
+     - minor
+     - The bound on added cells counts the copied cones and the new registers, which are known before the ECO runs.
+     - the ECO's goals in ``make signoff-eco``
+   * - E4
+     - The neighbours that legalization and repair move cannot be named before the first ECO run, and the plan held every unchanged cell in place, which contradicts them.
+     - moderate
+     - A bound on moved cells is set beforehand, and each moved cell is listed after the run.
+     - the frozen check and the ``cells_moved`` goal of ``make signoff-eco``
+   * - E5
+     - Cones traced only from registers miss an output port that an address decode drives with no register between, so its old logic would stay.
+     - moderate
+     - Output ports whose function changed are part of the netlist change, as registers are.
+     - the equivalence check of ``make signoff-eco`` against the synthesis of the patched RTL
+   * - E6
+     - The plan claimed that every output equals release 2.0's at the reset value. That is false for the IDCODE and for an access to 0x018, and the ``ID`` register is the same on both dies.
+     - moderate
+     - The claim is narrowed to the fused outputs and the other registers, and the plan and the interface say that software tells the dies apart by reading ``W_FLOOR``.
+     - the patched testbench's IDCODE check (``test=bist``) and its ``ID`` and ``W_FLOOR`` checks after power-up and reset (``test=resets``)
+   * - E7
+     - A floor of 1023 over a flat board only tests the path where every weight becomes 0, and a compare off by one at the floor passes it.
+     - moderate
+     - A case with a floor in the middle of the weights, which some valid weights equal exactly.
+     - the patched testbench against the model on floor/tie (floor 876, which 34 valid samples equal exactly) in ``test=edges``
+   * - E8
+     - Running the partition's checks again on the patched copy would push CI past its time.
+     - minor
+     - The partition's RTL does not change, so CI adds only the ECO's bench, coverage and mutants of the top.
+     - CI's time in the run record
+   * - E9
+     - During an incremental route the router also moves neighbouring wires and the clock trunk, which a bound on the copied nets alone does not allow for, and a moved trunk piece can come back at the default width.
+     - moderate
+     - The bound on rerouted nets leaves room for them, the trunk's tapered pieces are widened again, and the trunk-width check runs again.
+     - the trunk-width check on the ECO's top

@@ -7,6 +7,9 @@ in the Jonquil-OVF specification. Every handshake is valid/ready: a transfer
 happens in a cycle where both are high at the rising edge of the interface's
 clock.
 
+This is release 2.1. Release 2.0 has the same ports and differs only in the
+register ``W_FLOOR``, which it lacks, and in the IDCODE (see Releases).
+
 Top ports
 ---------
 
@@ -202,6 +205,11 @@ ends with PSLVERR and reads 0, within 8 cycles of ``apb_pclk``.
      - 3:0
      - 0
      - write 1 to request a commit of a camera's shadow coefficients; read: commit pending; writing 0 has no effect
+   * - 0x018 ``W_FLOOR``
+     - RW
+     - 9:0
+     - 0
+     - facing-weight floor, Q0.10: a clamped weight below it is set to 0, and one equal to it is kept. Bits 31:10 read 0. Release 2.1 only
    * - 0x020 + 16c ``VIEW_X``
      - RW
      - 15:0
@@ -256,6 +264,17 @@ registers while its commit is pending waits (``apb_pready`` low) until the
 commit has been copied, so a set is never torn; the wait lasts at most until
 the end of the strip in progress. Reads return the shadow set at once.
 
+Releases
+~~~~~~~~
+
+Release 2.1 adds ``W_FLOOR`` and sets the IDCODE's version field to 1. With
+``W_FLOOR`` at its reset value every fused output and every other register
+is the same as in release 2.0, bit for bit. ``ID`` reads 0x4F564631 on both,
+so software tells the two dies apart by reading ``W_FLOOR``. On release 2.0
+the read ends with PSLVERR, as at any offset not listed, and on release 2.1
+it completes and returns the value last written (0 after a core reset).
+Through the TAP the IDCODE gives the version.
+
 TAP
 ---
 
@@ -269,8 +288,9 @@ the controller can leave Test-Logic-Reset only from the third rising edge of
 ===========  ===========  ======  ============================================
 instruction  code         DR      meaning
 ===========  ===========  ======  ============================================
-IDCODE       0001         32      0x00F50001 (version 0, part 0x0F50,
-                                  manufacturer field 0)
+IDCODE       0001         32      0x10F50001 (version 1, part 0x0F50,
+                                  manufacturer field 0); release 2.0
+                                  has 0x00F50001 (version 0)
 BIST_CTRL    1000         2       bit 0 START, bit 1 ABORT, applied at
                                   Update-DR; Capture-DR loads {RUNNING, DONE}
 BIST_STATUS  1001         20      Capture-DR loads bit 0 DONE, bit 1 RUNNING,
@@ -385,6 +405,10 @@ Requests that meet
      - ``FAIL`` bits may change between reads; after ``DONE`` they are stable
    * - ``NORM_S`` or ``VIEW`` write during a strip
      - takes effect at once; the pixels in the pipeline then (about 40) may use old and new values mixed, in either order
+   * - ``W_FLOOR`` write during a strip
+     - takes effect at once; the pixels in the pipeline then may use the old or the new value, and the four weights of one pixel always use the same value
+   * - access to ``W_FLOOR`` during a core reset
+     - ends with PSLVERR, as for every register; the core reset clears ``W_FLOOR`` to 0, while an APB reset alone keeps it
    * - ``PRIME_LIMIT`` write during a strip-start wait
      - the running wait compares against the new value
    * - START and ABORT in one Update-DR

@@ -321,7 +321,17 @@ the top 11 bits are used: ``vx = VIEW_X >> 5`` and so on (Q1.9).
 
 * ``dot_c = NX * vx_c + NY * vy_c + NZ * vz_c``;
 * ``w_c = clamp(dot_c >> 8, 0, 1023)`` (Q0.10);
+* ``w_c`` is 0 if ``w_c < W_FLOOR`` (the register, Q0.10), and a weight equal
+  to the floor is kept;
 * ``w_c`` is 0 if the camera's ``smp_ok`` is 0.
+
+The floor is new in release 2.1. A camera that sees the surface at a grazing
+angle gets a small weight, and the floor lets software leave such samples
+out of the blend. The clamp and the floor share the register stage from the
+dot product to the weight, the only place where ``W_FLOOR`` is read, so the
+four weights of a pixel always use the same floor value and the floor adds
+no cycle. At the reset value 0 no weight lies below the floor, and the
+weights are those of release 2.0.
 
 Blend
 ~~~~~
@@ -852,3 +862,170 @@ from Liberty models. Each partition's acknowledge is now registered at the
 top beside its pin, before the AND, so the partition's output path ends at
 a flop in both views, and the acknowledge reaches the BIST controller one
 core cycle later (doc/interface.rst gives the cycle).
+
+Release 2.1: a functional ECO
+-----------------------------
+
+Release 2.1 adds the facing-weight floor (``W_FLOOR``, see Facing weights)
+and sets the TAP's IDCODE to 0x10F50001, version 1. The request came after
+release 2.0 was signed off at commit 0f306fb, so the change is made as an
+ECO on release 2.0's routed top. The partitions, the outline and the grid
+stay as signed off, the clock tree only takes the new registers, and only
+the changed logic is placed and routed.
+
+With ``W_FLOOR`` at its reset value every fused output and every other
+register equals release 2.0's, bit for bit. Two things differ on every die:
+the IDCODE, and an access to 0x018, which ends with PSLVERR on release 2.0.
+Software tells the dies apart through ``W_FLOOR`` (Jonquil-OVF interface,
+Releases).
+
+Sources
+~~~~~~~
+
+The RTL and testbench folders stay release 2.0's. The change is one patch
+for the RTL and one for the testbench, both in the ``eco`` folder, and make
+applies them to a copy in the build folder. The RTL patch touches only the
+top's modules: the register file (the register, its decode and its read),
+the TAP (the IDCODE) and the weight stage. The patched RTL is synthesized
+by the same script and settings as release 2.0's top. Release 2.0 stays
+buildable from the same checkout, where its routed top is the ECO's start,
+and from commit 0f306fb.
+
+The partition's RTL does not change, so CI repeats none of the partition's
+checks on the patched copy and adds only the patched testbench, coverage
+and mutants of the top. The patched testbench checks the floor against the
+model on three strips: tie, whose floor of 876 equals 34 valid weights
+exactly, raised, whose floor is written while tie's strip runs, and full,
+at a floor of 1023 with weights that reach the clamp.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The netlist change is found by comparing the patched synthesis with release
+2.0's synthesized top. Registers, macro pins and ports are matched by name.
+Every endpoint (a register or macro input, or an output port) is evaluated
+in both netlists over random values of the matched sources, 400 rounds of
+64 values each. An endpoint that differs in any round, or that only the new
+netlist has, has changed. Every endpoint that the rounds found equal is then
+proved equal by a combinational equivalence check of the two netlists cut at
+their sources (ABC's ``cec``), and one that fails the proof has changed too.
+In the first tries the rounds missed the change of the read data's bits 9:0,
+and the proof found it. A proof that ends undecided stops the build.
+
+The change to copy is the fan-in cones, down to registers, macros, ports
+and constants, of the new registers, of the registers whose next state
+changed and of the output ports whose function changed. Ports count as well
+as registers, because an address decode can drive an output port with no
+register between. The new registers' clock and reset pins are left out of
+the cones and join the existing trees in the layout. The cones hold 597
+cells, and they come with the 10 new registers of ``W_FLOOR`` and 309
+source nets.
+
+Layout
+~~~~~~
+
+The ECO starts from release 2.0's routed database and runs in this order:
+
+1. The new registers are created as scan flops, the cones' cells are copied
+   in and wired to their sources by name, and every changed endpoint is
+   connected to its new net.
+2. Gates whose outputs then drive nothing are swept, round after round until
+   none is left, together with the antenna diodes of nets that lost every
+   other pin. They are release 2.0's gates of the replaced cones: the weight
+   clamps, the read data's bits 9:0, the error decode of offset 0x018 and
+   the IDCODE's capture bit. The sweep writes the names of the cells it
+   removes.
+3. Each new cell gets a target place at the mean of the placed pins on its
+   nets, found over a few rounds so that chains of new cells settle between
+   their ends.
+4. Each new register's clock joins a core-clock leaf that stays within the
+   fanout limit of 8. Of the leaves no more than 150 um farther than the
+   nearest one, the leaf whose sinks have the most hold slack takes the
+   register, because the added load makes their clock a few ps later.
+   Where no leaf near the register has room, a copy of the nearest leaf's
+   buffer is added under a parent with room. The reset pin joins the
+   nearest reset net of the same tree with room.
+5. Each new register is stitched into the scan chain ahead of the nearest
+   core-domain scan flop whose scan-enable net has room under the fanout
+   limit.
+6. Fill and decap cells are taken out. The placer spreads the new cells
+   from their targets over the free sites with every other cell fixed, and
+   they are legalized with every other cell locked.
+7. On placed wires, slew, capacitance and fanout of the new nets are
+   repaired, and then setup of the new paths alone, to a margin of 0.3 ns,
+   with every old cell and every net without a pin on a new cell held. We
+   repair nothing else on placed wires, because they read old paths wrongly
+   and a repair on them rebuilt old logic that met timing.
+8. Every net that lost or gained a pin is routed again by an incremental
+   global and detailed route, and antennas are checked.
+9. The top's own later stages run as in release 2.0. The repair on routed
+   and extracted wires times the whole top after the clock join, takes
+   every failing path and places the fill cells again. The nets that
+   extract in pieces are routed again, the trunk's tapered pieces are
+   widened again, and metal fill and the GDS follow.
+
+Fill cells are named by their place, so those away from the change come
+back under the same names. The incremental route also moves neighbouring
+wires and parts of the clock trunk, which the bound on rerouted nets allows
+for. The trunk-width check therefore runs again on the ECO's top.
+
+Targets
+~~~~~~~
+
+The bounds come from the netlist change alone and are written before the
+layout runs. Sign-off checks them as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added
+     - 1,214
+     - 2 x (597 + 10), twice the cells of the copied cones and the new
+       registers, which leaves as many again for the repairs. The bound
+       counts the copied cones, known before the ECO runs, and not the RTL
+       difference, since synthesis can make the cones twice that difference
+       before any buffer.
+   * - cells removed
+     - the sweep's count
+     - Only the sweep removes start cells. A start cell that is missing from
+       the ECO's layout and not on the sweep's list makes the frozen table's
+       generator fail.
+   * - cells moved
+     - 50
+     - Set before the first run, since the neighbours that legalization and
+       repair move cannot be named beforehand. Each moved cell is listed
+       after the run.
+   * - nets rerouted
+     - 2,748
+     - 3 x (597 + 10 + 309), three times the nets of the copied cells, the
+       new registers and their sources. That leaves twice the copied nets
+       for the neighbours and the trunk that the router moves.
+
+Sign-off's frozen check holds the ECO's top to release 2.0's final layout:
+its ports, pins, pin order, outline, placement and clock tree. The
+exceptions are the sweep's cells, the start cells that the repairs moved or
+resized, and the new clock sinks and leaf buffers, listed under one reason.
+``make eco-frozen`` writes the exceptions and the goals from the ECO's own
+lists into a file that is committed with its generator, and the ECO's
+sign-off (``make signoff-eco``) first checks that the committed file still
+matches them. Its equivalence check compares the ECO's netlist with the
+synthesis of the patched RTL.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change adds logic to two paths. The floor puts a 10-bit compare and a
+zeroing mux behind the clamp, in the stage from ``dot`` to ``weight``, which
+holds only the clamp in release 2.0. The APB read mux gains one input, at an
+offset that had ended with PSLVERR. In release 2.0 that read was the path
+that the fill bound found worst at the top (see Metal fill and timing).
+Both paths are repaired on placed wires (step 7) and again on routed wires
+(step 9). The new registers' leaves also change the clock of the flops
+beside them, which only the timing of the whole top sees.
+
+The run records hold the measured figures of the ECO: its counts against
+these bounds, its slack and the hold of the changed leaves.
