@@ -26,9 +26,11 @@ $(ECO)/stamps/source.stamp: FORCE
 	  python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --out $(ECO_SOURCE)/design.json; \
 	  echo "eco-source: $(words $(ECO_PATCHES)) patches applied")
 
-# The patched top, by the same synthesis script and settings as release 2.0's
+# The patched top, by the same synthesis script and settings as release
+# 2.0's. It runs again when the patched RTL changes, not the testbench.
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 $(ECO_SYNTH)/synth.stamp: $(ECO)/stamps/source.stamp $(CAM)/stamps/abstract.stamp FORCE
-	$(call stage,$@,$(filter-out FORCE,$^) $(ECO_LIST) $(TOP_SDC_ALL) $(TOOL_FILES) -s "$(TOP_SLOW) $(TOP_LEFS) $(DONT_USE)", \
+	$(call stage,$@,$(CAM)/stamps/abstract.stamp $(ECO_LIST) $(ECO_RTL_FILES) $(TOP_SDC_ALL) $(TOOL_FILES) -s "$(TOP_SLOW) $(TOP_LEFS) $(DONT_USE)", \
 	  $(call synthesize,ovf_top,$(ECO_LIST),$(TOP_SDC),$(ECO_SYNTH),$(TOP_SLOW),$(TOP_LEFS),ovf_cam))
 
 # Netlist change: the endpoints whose function differs between release
@@ -139,9 +141,8 @@ signoff-eco: eco-frozen-check
 # its final netlist and the patched RTL in place of release 2.0's, each
 # writing to folders of its own under $(ECO)
 ECO_SIGNOFF = $(BUILD)/signoff/full_top_eco
-ECO_RTL     = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 ECO_CHECK_VARS = TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_NETLIST=$(ECO_RESULTS)/6_final.v CAM_NETLIST=$(CAM_RESULTS)/6_final.v \
-  TOP_ROUTED_DEF=$(ECO_FINAL)/ovf_top.def TOP_RTL="$(ECO_RTL)" SIM_TESTS=$(ECO)/tests \
+  TOP_ROUTED_DEF=$(ECO_FINAL)/ovf_top.def TOP_RTL="$(ECO_RTL_FILES)" SIM_TESTS=$(ECO)/tests \
   LAYOUT_REPORTS=$(ECO)/checks/layout FLAT_DIR=$(ECO)/flat_timing BOUNDARY_DIR=$(ECO)/boundary_timing \
   UNIT=$(ECO)/unit UNIT_RTL="$(addprefix $(ECO_SOURCE)/,$(UNIT_RTL))" UNIT_COEF=$(ECO_SOURCE)/$(UNIT_COEF) \
   BISTCTRL_RTL=$(ECO_SOURCE)/$(BISTCTRL_RTL) \
