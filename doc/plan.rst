@@ -937,7 +937,8 @@ The ECO starts from release 2.0's routed database and runs in this order:
    removes.
 3. Each new cell gets a target place at the mean of the placed pins on its
    nets, found over a few rounds so that chains of new cells settle between
-   their ends.
+   their ends. A target above the band, which partition pins in the
+   channels between the partitions pull there, is moved down to the band.
 4. Each new register's clock joins a core-clock leaf that stays within the
    fanout limit of 8. Of the leaves no more than 150 um farther than the
    nearest one, the leaf whose sinks have the most hold slack takes the
@@ -949,10 +950,14 @@ The ECO starts from release 2.0's routed database and runs in this order:
    core-domain scan flop whose scan-enable net has room under the fanout
    limit.
 6. Fill and decap cells are taken out. The placer spreads the new cells
-   from their targets over the free sites with every other cell fixed, and
-   they are legalized with every other cell locked.
+   from their targets over the free sites with every other cell fixed and
+   the channels blocked, and they are legalized with every other cell
+   locked. In the first runs the copied read mux had cells placed in the
+   channels, which legalization then moved by up to 560 um, and its wires
+   back to the band left the read data's setup at 7 ps on sign-off's
+   extraction.
 7. On placed wires, slew, capacitance and fanout of the new nets are
-   repaired, and then setup of the new paths alone, to a margin of 0.3 ns,
+   repaired, and then setup of the new paths alone, to a margin of 0.6 ns,
    with every old cell and every net without a pin on a new cell held. We
    repair nothing else on placed wires, because they read old paths wrongly
    and a repair on them rebuilt old logic that met timing.

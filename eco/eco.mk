@@ -61,12 +61,14 @@ ORFS_ECO     = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspat
   SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)/ovf_top.v) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # A new register's clock joins a leaf within ECO_CLOCK_REACH of the nearest
-# one; the placer spreads new cells to ECO_PLACE_DENSITY; the new paths are
-# repaired on placed wires to ECO_SETUP_MARGIN, which the routed wires of
-# the first runs took back by up to 0.2 ns.
+# one, and the placer spreads new cells to ECO_PLACE_DENSITY. The new paths
+# are repaired on placed wires to ECO_SETUP_MARGIN. At 0.3 ns the routed
+# repair still found the read data 0.22 ns short, since the copied decode
+# also loads the old one's nets, and it buffered 978 nets across the band;
+# at 0.6 ns it sized a few cells and buffered two nets.
 ECO_CLOCK_REACH   ?= 150
 ECO_PLACE_DENSITY ?= 0.6
-ECO_SETUP_MARGIN  ?= 0.3
+ECO_SETUP_MARGIN  ?= 0.6
 ECO_SETTINGS = $(ECO_CLOCK_REACH) $(ECO_PLACE_DENSITY) $(ECO_SETUP_MARGIN) $(FANOUT_LIMIT)
 FANOUT_LIMIT ?= 8
 
@@ -77,7 +79,7 @@ $(ECO)/stamps/layout.stamp: $(ECO)/stamps/cones.stamp $(TOP)/stamps/gds.stamp FO
 	    -s "$(ECO_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_OPTIONS_TOP) $(ECO_FILL_CELLS)", \
 	  rm -rf $(ECO_LAYOUT); mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); \
 	  export PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" \
-	    ECO_START_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(abspath $(TOP_SDC)) ECO_CHANGE=$(ECO_CONES)/change.tcl \
+	    ECO_START_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(abspath $(TOP_SDC)) ECO_CHANGE=$(ECO_CONES)/change.tcl ECO_PARTITION=ovf_cam \
 	    ECO_FANOUT_LIMIT=$(FANOUT_LIMIT) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWEPT=$(ECO_REPORTS)/swept.txt ECO_REPORT=$(ECO_REPORTS)/eco.txt \
 	    ECO_OUT_ODB=$(ECO_RESULTS)/5_2_route.odb FASTROUTE_TCL=flow/scripts/fastroute_top.tcl \

@@ -19,15 +19,17 @@ figure = "nets_rerouted"
 max = 2748
 
 # Removed: the 306 cells of the sweep, which drove only the replaced
-# cones or their diodes. Moved: the 9 start cells that the repairs sized
-# and legalization moved (39 start cells were resized in all, the others
+# cones or their diodes. Moved: the 13 start cells that the repairs sized
+# and legalization moved (46 start cells were resized in all, the others
 # in place). Clock: the new registers and the leaf buffers that took them.
 [frozen]
 start = "build/ovf_top/final/ovf_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 2.1 is a functional ECO on the routed top of release 2.0: the sweep removes the replaced cones, the repairs size and legalize start cells on the new paths, and the new registers join the core clock tree"
 except = [
-  "_18218_",
+  "_18216_",
+  "_18225_",
+  "_18240_",
   "_18267_",
   "_18271_",
   "_19772_",
@@ -199,7 +201,6 @@ except = [
   "_21161_",
   "_21162_",
   "_21163_",
-  "_21203_",
   "_25948_",
   "_25949_",
   "_25950_",
@@ -302,14 +303,17 @@ except = [
   "fanout1895",
   "fanout1897",
   "fanout1908",
+  "load_slew1837",
   "load_slew1843",
   "load_slew1844",
   "load_slew1845",
   "load_slew1950",
+  "load_slew3638",
   "load_slew3658",
   "load_slew4048",
   "max_cap1396",
   "max_cap980",
+  "partition_diode_0",
   "rebuffer13",
   "rebuffer18",
   "rebuffer215",

@@ -467,6 +467,33 @@ proc legalize {} {
   }
 }
 
+# New cells stay in the band below the partitions. Targets in the rows of
+# the channels between them, pulled up by partition pins there, are moved
+# down to the band, and the channels are blocked while the new cells are
+# placed: legalization had moved cells placed there up to 560 um, and wires
+# from them back to the band held the copied read mux at the limit.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $::env(ECO_PARTITION)} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set band_top [tcl::mathfunc::min {*}[lmap box $partitions { $box yMin }]]
+set band_limit [expr {$band_top - 2 * $row_height}]
+foreach name $added {
+  lassign [dict get $place $name] x y
+  if {$y > $band_limit} {
+    dict set place $name [list $x $band_limit]
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$band_limit - $row_height / 2}]
+  }
+}
+set boxes [lsort -integer -index 0 [lmap box $partitions { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]]
+set channels {}
+foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+  lappend channels [odb::dbBlockage_create $block [lindex $left 2] $band_top [lindex $right 0] [lindex $left 3]]
+}
+
 # The placer spreads the new cells from their targets over the free sites,
 # by wire length, with every other cell fixed.
 foreach {name value} $status {
@@ -520,6 +547,9 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 legalize
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 
 set moved {}
 set resized {}
