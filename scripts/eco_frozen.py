@@ -88,7 +88,9 @@ def exceptions(args):
     missing = sorted(set(swept) - set(removed))
     if missing:
         raise SystemExit(f"eco_frozen: {len(missing)} swept cells are still in the final DEF: {missing[:5]}")
-    moved = sorted(name for name in start if name in final and final[name][1:] != start[name][1:])
+    # sign-off counts a diode that is removed, but not one that legalization moves
+    moved = sorted(name for name in start if name in final and final[name][1:] != start[name][1:]
+                   and not final[name][0].startswith("sg13g2_antenna"))
     resized = sorted(name for name in start if name in final and final[name][0] != start[name][0])
 
     clock = []

@@ -19,7 +19,7 @@ figure = "nets_rerouted"
 max = 2748
 
 # Removed: the 306 cells of the sweep, which drove only the replaced
-# cones or their diodes. Moved: the 13 start cells that the repairs sized
+# cones or their diodes. Moved: the 12 start cells that the repairs sized
 # and legalization moved (46 start cells were resized in all, the others
 # in place). Clock: the new registers and the leaf buffers that took them.
 [frozen]
@@ -313,7 +313,6 @@ except = [
   "load_slew4048",
   "max_cap1396",
   "max_cap980",
-  "partition_diode_0",
   "rebuffer13",
   "rebuffer18",
   "rebuffer215",
