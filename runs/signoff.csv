@@ -29,3 +29,18 @@ ovf_top,setup_slack_ns,0.3252
 ovf_top,synth_cells,20972
 ovf_top,timed_endpoints,41214
 ovf_top,wire_length_um,1.76007e+06
+ovf_top_eco,bench_fused_mpixel_per_s,102.407
+ovf_top_eco,bench_latency_max_cycles,332
+ovf_top_eco,cell_area_um2,417597
+ovf_top_eco,core_area_um2,9.55425e+06
+ovf_top_eco,die_area_um2,9.79881e+06
+ovf_top_eco,excepted_endpoints,13740
+ovf_top_eco,exceptions,18
+ovf_top_eco,hold_slack_ns,0.107671
+ovf_top_eco,max_delays_ns,48.68
+ovf_top_eco,period_ns,8.68
+ovf_top_eco,power_mw,158.284
+ovf_top_eco,setup_slack_ns,0.285854
+ovf_top_eco,synth_cells,21080
+ovf_top_eco,timed_endpoints,41334
+ovf_top_eco,wire_length_um,1.83156e+06
