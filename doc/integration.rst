@@ -9,6 +9,22 @@ document gives what the chip team needs to place it, connect it, time it and
 test it. Ports and registers are described in the Jonquil-OVF interface
 document, and their behaviour in the Jonquil-OVF specification.
 
+This document describes release 2.1. Its top is release 2.0's routed top
+with a functional ECO: the register ``W_FLOOR`` at offset 0x018 (Jonquil-OVF
+interface, Registers) and the IDCODE 0x10F50001, version 1. For the chip
+nothing else changes. The pins, the pin order, the outline, the partitions
+and their placement, the supply grid and the core clock's trunk are release
+2.0's, as sign-off's frozen check of the ECO's top confirms, and the
+partitions are release 2.0's, unchanged. The ECO adds 754 cells to the top,
+which shows in the top's power, drop and timing figures, and 10 flops to
+the scan chains 24 and 26 (Scan below). Software tells the dies apart by
+reading ``W_FLOOR``, which ends with PSLVERR on release 2.0. The scan
+figures and the IDCODE below are release 2.1's (run 16). The other figures
+are release 2.0's, measured as the paragraph below says; release 2.1's own
+power, drop, current density, clock insertion and timing are in its release
+run's record (runs/16_release_2_1.rst), and the views of release 2.1 are
+written by ``make views-eco`` into build/eco/views/.
+
 The block's geometry is that of release 2.0, measured on the layouts of
 run 12 (runs/12_trunk_tapers.rst, commit 2f9154c). It covers the outline,
 rows, partitions, pins, supply shapes and taps, keep-outs, fill margins,
@@ -478,8 +494,10 @@ Scan
 Every flop of the core, camera and APB domains is a mux-D scan flop, and
 the TAP's flops are on no chain. There are 29 chains, each in one clock
 domain, which the top brings to ``scan_in[k]`` and ``scan_out[k]``. No
-chain is inverted. The lengths were traced on run 14's final netlists
-(``make scan-shift-top``, build/tests/scan/top/chains.rpt).
+chain is inverted. The lengths were traced on the final netlists of release 2.1's release
+run, run 16 (``make scan-shift-top`` with the ECO's netlist,
+build/eco/tests/scan/top/chains.rpt). The ECO's ten registers went into
+chain 24 (four) and chain 26 (six).
 
 .. list-table::
    :header-rows: 1
@@ -508,16 +526,16 @@ chain is inverted. The lengths were traced on run 14's final netlists
    * - 24 to 27
      - top
      - ``core_clk``
-     - 741, 741, 741, 742
+     - 745, 741, 747, 742 (release 2.0: 741, 741, 741, 742)
    * - 28
      - top
      - ``apb_pclk``
      - 92
 
-The chains hold 16,961 flops. Shift runs at 25 MHz (40 ns on every clock)
+The chains hold 16,971 flops. Shift runs at 25 MHz (40 ns on every clock)
 with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses the reset
 synchronizers and opens the clock gates, and ``scan_en`` selects the scan
-input of every flop. A load of the longest chain takes 742 cycles, 29.7 us.
+input of every flop. A load of the longest chain takes 747 cycles, 29.9 us.
 For the capture, ``scan_en`` falls with the clocks stopped, and the tester
 pulses ``core_clk``, then each camera clock in turn, then ``apb_pclk``, one
 pulse each and at least 40 ns apart, with ``tap_tck`` still and every reset
@@ -526,11 +544,11 @@ reset synchronizers bypassed. The ``capture`` constraints time every clock at
 40 ns, and a path between two clocks keeps the one-core-period bound that
 every crossing has, since no pulse both launches and captures it. The
 patterns must be generated for this order of pulses.
-The shift simulation on run 14's final netlists drove every
+The shift simulation on run 16's final netlists drove every
 clock, ``tap_tck`` included, from one 40 ns clock in phase, with
 ``tap_tms`` at 1, and changed ``scan_in`` and read ``scan_out`` at the
-falling edge. It passed (``SCAN PASS: 29 chains of 92 to 742 flops,
-27931 bits out as shifted in over 1548 cycles, none unknown``). In
+falling edge. It passed (``SCAN PASS: 29 chains of 92 to 747 flops,
+28211 bits out as shifted in over 1558 cycles, none unknown``). In
 functional use both pins are held at 0.
 
 TAP
@@ -543,7 +561,7 @@ loads 0001. Data registers shift least significant bit first.
 ===========  ===========  ======  ============================================
 instruction  code         DR      use
 ===========  ===========  ======  ============================================
-IDCODE       0001         32      0x00F50001
+IDCODE       0001         32      0x10F50001 (release 2.0: 0x00F50001)
 BIST_CTRL    1000         2       bit 0 START, bit 1 ABORT, at Update-DR;
                                   Capture-DR loads {RUNNING, DONE}
 BIST_STATUS  1001         20      bit 0 DONE, bit 1 RUNNING, bits 19:2

@@ -253,3 +253,12 @@ lines, the cause and what followed.
      - 11
      - 0
      - 413,101 (25,801 cells, fill and decap aside)
+   * - `15 the functional ECO of release 2.1 <15_eco_2_1.rst>`_
+     - ovf_top
+     - ECO, recording sign-off run
+     - +0.286
+     - 0
+     - +0.108 (fast)
+     - (incremental)
+     - 0
+     - 417,597 (26,254 cells, fill and decap aside)
