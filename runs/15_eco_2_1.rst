@@ -72,15 +72,15 @@ legalization had moved by 0.48 um. Sign-off counts a removed diode but not
 a moved one, so the generator now leaves moved diodes out, and frozen
 passes (``PASS frozen 7 of 7``).
 
-================================  ==========  ==============
-figure                            bound       measured
-================================  ==========  ==============
-cells added                       1,214       754
-cells removed                     306 (sweep) 306
-cells moved                       50          12
-nets rerouted                     2,748       2,149
-cells resized                                 46
-================================  ==========  ==============
+================================  ============  ==============
+figure                            bound         measured
+================================  ============  ==============
+cells added                       1,214         754
+cells removed                     306 (sweep)   306
+cells moved                       50            12
+nets rerouted                     2,748         2,149
+cells resized                     none          46
+================================  ============  ==============
 
 ==========================  =============  ==============
 figure                      release 2.0    ECO (this run)

@@ -262,3 +262,21 @@ lines, the cause and what followed.
      - (incremental)
      - 0
      - 417,597 (26,254 cells, fill and decap aside)
+   * - `16 release run of release 2.1 <16_release_2_1.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.901
+     - 0
+     - +0.114 (fast)
+     - 1
+     - 0
+     - 419,125 (23,901 cells, fill and decap aside)
+   * - `16 release run of release 2.1 <16_release_2_1.rst>`_
+     - ovf_top (ECO)
+     - release sign-off
+     - +0.286
+     - 0
+     - +0.108 (fast)
+     - (incremental)
+     - 0
+     - 417,597 (26,254 cells, fill and decap aside)
