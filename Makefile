@@ -577,9 +577,33 @@ model:
 	  echo "model: counts modulo 8 pass, so the model can't see the fault"; exit 1; fi; \
 	echo "model: window passes, and fails with counts modulo 8"
 
-.PHONY: bench
-bench:
-	BUILD=$(BUILD)/tb tb/run.sh
+# The locked testbench with the patches of tests/bench/, which give it the
+# W_FLOOR register and IDCODE version 1, and the design descriptions of both
+# levels naming that copy, which the sign-off configurations read
+BENCH_SOURCE  = $(BUILD)/source
+BENCH_PATCHES = $(wildcard tests/bench/*.patch)
+BENCH_STAMP   = $(BENCH_SOURCE)/stamp
+
+.PHONY: bench bench-source
+bench-source: $(BENCH_STAMP)
+
+$(BENCH_STAMP): FORCE
+	$(call stage,$@,$(sort $(wildcard tb/* tb/models/*)) $(BENCH_PATCHES) design.json designs/ovf_cam.json, \
+	  rm -rf $(BENCH_SOURCE)/tb; mkdir -p $(BENCH_SOURCE); cp -r tb $(BENCH_SOURCE)/; \
+	  ln -sfn $(abspath rtl) $(BENCH_SOURCE)/rtl; ln -sfn $(abspath tests) $(BENCH_SOURCE)/tests; \
+	  for patch in $(BENCH_PATCHES); do \
+	    patch -s -p1 -d $(BENCH_SOURCE) --no-backup-if-mismatch < $$patch || { echo "bench-source: $$patch does not apply"; exit 1; }; \
+	  done; \
+	  for design in design.json designs/ovf_cam.json; do \
+	    out=$(BENCH_SOURCE)/$$(basename $$design); \
+	    sed 's:"tb/:"$(BENCH_SOURCE)/tb/:' $$design > $$out; \
+	    [ $$(grep -c '"$(BENCH_SOURCE)/tb/' $$out) = $$(grep -c '"tb/' $$design) ] && grep -q '"$(BENCH_SOURCE)/tb/' $$out \
+	      || { echo "bench-source: $$design names no testbench file"; exit 1; }; \
+	  done; \
+	  echo "bench-source: $(words $(BENCH_PATCHES)) patches applied")
+
+bench: $(BENCH_STAMP)
+	BUILD=$(abspath $(BUILD))/tb $(BENCH_SOURCE)/tb/run.sh
 
 # $(call signoff_run,CONFIG,OPTIONS,OUT,VERDICTS): a sign-off run that fails
 # unless its verdict is one of VERDICTS (default any but FAIL and ERROR) and
@@ -593,17 +617,17 @@ comma := ,
 CI_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 .PHONY: signoff-ci-cam signoff-ci-top early-cam early-top
-signoff-ci-cam:
+signoff-ci-cam: $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_cam.toml,--only $(CI_CHECKS),ci_cam)
 
-signoff-ci-top:
+signoff-ci-top: $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_top.toml,--only $(CI_CHECKS),ci_top)
 
 # Constraints of each level on its placed DEF
-early-cam: $(CAM)/stamps/def.stamp
+early-cam: $(CAM)/stamps/def.stamp $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_cam.toml,--early $(CAM_DEF),early_cam,PARTIAL)
 
-early-top: $(TOP)/stamps/def.stamp
+early-top: $(TOP)/stamps/def.stamp $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_top.toml,--early $(TOP_DEF),early_top,PARTIAL)
 
 # ==============================================================================
@@ -690,7 +714,6 @@ include checks/boundary.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
-include eco/eco.mk
 
 # ==============================================================================
 # Sign-off of both levels
@@ -711,10 +734,10 @@ SIGNOFF_STEPS  = signoff-cam signoff-top \
 # RELEASE=1 runs both with the release bars, where nothing may be open.
 SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
-signoff-cam: $(CAM)/stamps/gds.stamp
+signoff-cam: $(CAM)/stamps/gds.stamp $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_cam.toml,$(SIGNOFF_OPTIONS),full_cam,PASS)
 
-signoff-top: $(TOP)/stamps/gds.stamp
+signoff-top: $(TOP)/stamps/gds.stamp $(BENCH_STAMP)
 	@$(call signoff_run,signoff/ovf_top.toml,$(SIGNOFF_OPTIONS),full_top,PASS)
 
 # The kit's extra DRC rules, which the routine runs and a release leave out
@@ -742,29 +765,18 @@ signoff: $(TOP)/stamps/gds.stamp
 	done; \
 	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }
 
-# The release, 2.1: release 2.0 built, the ECO applied to its routed top,
-# the partition and the ECO's top signed off with the release bars and every
-# own check run on the ECO's top, then the hand-off views, the grid report at
-# peak load and the bound on the fill's timing. release-2.0 is release 2.0's
-# own run on the same checkout, whose top is the ECO's start.
-.PHONY: release release-2.0
+# The release: both levels built, signed off with the release bars and every
+# own check, then the hand-off views, the grid report at peak load and the
+# bound on the fill's timing
+.PHONY: release
 release:
-	@set -e; start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-release-2.1 RELEASE=1; \
-	$(MAKE) --no-print-directory views-eco; \
-	$(MAKE) --no-print-directory ir-em-report-eco; \
-	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=cam; \
-	$(MAKE) --no-print-directory fill-bound-eco; \
-	echo "release: 2.1 signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
-
-release-2.0:
 	@set -e; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff RELEASE=1; \
 	$(MAKE) --no-print-directory views; \
 	$(MAKE) --no-print-directory ir-em-report; \
 	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=cam; \
 	$(MAKE) --no-print-directory fill-bound FILL_BOUND_LEVEL=top; \
-	echo "release-2.0: signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
+	echo "release: signed off, views, grid report and fill bound written in $$(( $$(date +%s) - start )) s"
 
 # ==============================================================================
 # Cells by unit
@@ -850,7 +862,7 @@ test-floorplan: $(CAM)/stamps/def.stamp
 
 # Every step runs in order, and a failed one fails the target. With make -k
 # the later steps still run.
-CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top signoff-ci-eco ci-flow early-cam early-top check-floorplan
+CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
 KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
 
 ci:

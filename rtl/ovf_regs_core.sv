@@ -26,6 +26,7 @@ module ovf_regs_core #(
   output logic [3:0]   cam_en,
   output logic [15:0]  prime_limit,
   output logic [15:0]  norm_s,
+  output logic [9:0]   w_floor,
   output logic [63:0]  view_x,
   output logic [63:0]  view_y,
   output logic [63:0]  view_z,
@@ -65,6 +66,7 @@ module ovf_regs_core #(
     KIND_STATUS,
     KIND_PRIME,
     KIND_NORM,
+    KIND_FLOOR,
     KIND_COMMIT,
     KIND_VIEW,
     KIND_COEF,
@@ -136,6 +138,7 @@ module ovf_regs_core #(
         6'd3: kind = KIND_PRIME;
         6'd4: kind = KIND_NORM;
         6'd5: kind = KIND_COMMIT;
+        6'd6: kind = KIND_FLOOR;
         6'd8, 6'd9, 6'd10,
         6'd12, 6'd13, 6'd14,
         6'd16, 6'd17, 6'd18,
@@ -170,6 +173,7 @@ module ovf_regs_core #(
       KIND_STATUS: read_value = {22'd0, bist_active, active, status_value};
       KIND_PRIME: read_value = {16'd0, prime_limit};
       KIND_NORM: read_value = {16'd0, norm_s};
+      KIND_FLOOR: read_value = {22'd0, w_floor};
       KIND_COMMIT: read_value = {28'd0, cfg_pending};
       KIND_VIEW: read_value = {{16{view_value[15]}}, view_value};
       default: read_value = '0;
@@ -248,6 +252,7 @@ module ovf_regs_core #(
       cam_en <= 4'hF;
       prime_limit <= 16'h0040;
       norm_s <= '0;
+      w_floor <= '0;
       view_x <= '0;
       view_y <= '0;
       view_z <= '0;
@@ -260,6 +265,9 @@ module ovf_regs_core #(
       end
       if (kind == KIND_NORM) begin
         norm_s <= op_wdata[15:0];
+      end
+      if (kind == KIND_FLOOR) begin
+        w_floor <= op_wdata[9:0];
       end
       // a constant slice per camera: a variable slice written under an
       // asynchronous reset was built wrongly by the open synthesis front end

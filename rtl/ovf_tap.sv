@@ -19,7 +19,7 @@ module ovf_tap (
   output logic        abort_toggle
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h00F5_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10F5_0001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;

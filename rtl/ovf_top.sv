@@ -90,6 +90,7 @@ module ovf_top (
   logic [3:0]       cam_en;
   logic [15:0]      prime_limit;
   logic [15:0]      norm_s;
+  logic [9:0]       w_floor;
   logic [63:0]      view_x;
   logic [63:0]      view_y;
   logic [63:0]      view_z;
@@ -123,6 +124,7 @@ module ovf_top (
     .cam_en      (cam_en),
     .prime_limit (prime_limit),
     .norm_s      (norm_s),
+    .w_floor     (w_floor),
     .view_x      (view_x),
     .view_y      (view_y),
     .view_z      (view_z),
@@ -595,6 +597,7 @@ module ovf_top (
     .normal_x (normal_x),
     .normal_y (normal_y),
     .normal_z (normal_z),
+    .w_floor  (w_floor),
     .view_x   (view_x),
     .view_y   (view_y),
     .view_z   (view_z),

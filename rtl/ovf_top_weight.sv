@@ -1,6 +1,7 @@
 // Facing weights: the dot product of the normal with each camera's view direction, in Q0.10.
 // The view registers are used to their top eleven bits. Each camera's three 10x11 products are
-// summed in one tree, and the sum is shifted by 8 and clamped in the following stage.
+// summed in one tree, and the sum is shifted by 8, clamped and held to the floor W_FLOOR in the
+// following stage.
 module ovf_top_weight (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,6 +10,9 @@ module ovf_top_weight (
   input  logic signed [9:0]  normal_x,
   input  logic signed [9:0]  normal_y,
   input  logic [8:0]         normal_z,
+
+  // smallest weight kept, Q0.10
+  input  logic [9:0]         w_floor,
 
   // camera c in bits 16c+15:16c, Q1.14
   input  logic [63:0]        view_x,
@@ -60,12 +64,25 @@ module ovf_top_weight (
     clamp_weight = negative ? 10'd0 : (high ? 10'd1023 : value[9:0]);
   endfunction
 
+  // a weight below the floor is dropped
+  logic [3:0][9:0] clamped;
+
+  always_comb begin
+    for (int camera = 0; camera < 4; camera++) begin
+      clamped[camera] = clamp_weight(dot[camera]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight <= '0;
     end else begin
       for (int camera = 0; camera < 4; camera++) begin
-        weight[camera] <= clamp_weight(dot[camera]);
+        if (clamped[camera] < w_floor) begin
+          weight[camera] <= '0;
+        end else begin
+          weight[camera] <= clamped[camera];
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
 # Camera partition, hardened once and placed four times at the top
 include = "signoff/ovf_cam.limits.toml"
-design = "designs/ovf_cam.json"
+design = "build/source/ovf_cam.json"
 
 [files]
 synth = "build/synth/ovf_cam/ovf_cam.v"

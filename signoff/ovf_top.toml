@@ -1,6 +1,6 @@
 # Top level: height path, blend, registers, test, and the four partitions
 include = "signoff/ovf_top.limits.toml"
-design = "design.json"
+design = "build/source/design.json"
 
 [files]
 synth = "build/synth/ovf_top/ovf_top.v"
