@@ -258,9 +258,10 @@ $(CAM)/stamps/groute.stamp: $(CAM)/stamps/cts.stamp FORCE
 
 # Detailed routes and antenna repair. They start only from global routes
 # that overflow by no more than ROUTE_OVERFLOW_LIMIT tracks. The partition
-# leaves 8, all against the share of Metal3 that global routing keeps for
-# detailed routing at the east ends of the bank channels, and routes clean.
-ROUTE_OVERFLOW_LIMIT ?= 10
+# leaves 13, all against the share of Metal3 that global routing keeps for
+# detailed routing at the east end of the channel between the odd banks,
+# and routes clean.
+ROUTE_OVERFLOW_LIMIT ?= 20
 
 $(CAM)/stamps/route.stamp: $(CAM)/stamps/groute.stamp FORCE
 	$(call stage,$@,$< -s "$(ROUTE_OVERFLOW_LIMIT)", \

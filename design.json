@@ -3,6 +3,7 @@
   "files": [
     "rtl/ovf_sync.sv",
     "rtl/ovf_rst_sync.sv",
+    "rtl/ovf_rst_step.sv",
     "rtl/ovf_clkgate.sv",
     "rtl/ovf_mul.sv",
     "rtl/ovf_bank.sv",

@@ -7,6 +7,7 @@ module ovf_apb_side (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        send_rst_n,
   input  logic        core_live,
 
   // APB
@@ -50,19 +51,21 @@ module ovf_apb_side (
 
   state_t     state;
   logic [2:0] wait_count;
+  logic       ack_late;
   logic       ack_last;
   logic       ack_edge;
 
-  assign ack_edge = ack_sync ^ ack_last;
+  assign ack_edge = ack_late ^ ack_last;
+
+  logic start_access;
+
+  assign start_access = (state != LAUNCH) && (state != WAIT) && psel && !pready;
 
   // access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
@@ -95,28 +98,44 @@ module ovf_apb_side (
           end
         end
         default: begin
-          if (psel && !pready) begin
+          if (start_access) begin
             state <= LAUNCH;
             wait_count <= '0;
-            req_write <= pwrite;
-            req_addr <= paddr[11:2];
-            req_wdata <= pwdata;
           end
         end
       endcase
     end
   end
 
+  // held request
+  // No reset, so that a core side taking it during an APB reset reads it
+  // whole. It is read only after a request toggle.
+  always_ff @(posedge clk) begin
+    if (start_access) begin
+      req_write <= pwrite;
+      req_addr <= paddr[11:2];
+      req_wdata <= pwdata;
+    end
+  end
+
   // handshake, restarted by either reset
+  // A third stage on the acknowledge lets the in-step reset land before a
+  // toggle that the core reset cleared can reach the compare.
+  always_ff @(posedge clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if (state == LAUNCH && core_live) begin
+      req_toggle <= ~req_toggle;
+    end
+  end
+
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      req_toggle <= 1'b0;
+      ack_late <= 1'b0;
       ack_last <= 1'b0;
     end else begin
-      ack_last <= ack_sync;
-      if (state == LAUNCH && core_live) begin
-        req_toggle <= ~req_toggle;
-      end
+      ack_late <= ack_sync;
+      ack_last <= ack_late;
     end
   end
 

@@ -67,10 +67,17 @@ module ovf_cam #(
 
   // resets
   // Either side's reset and the BIST quiesce clear both sides of the camera
-  // crossing. The quiesce is kept out of scan test, where its register shifts.
+  // crossing. The camera side and the live report that it reads take them at
+  // once, so a stopped clock still sees them. The rest of the core side takes
+  // the camera reset and the quiesce in step with core_clk, so the core
+  // registers that keep their values, such as the row decision, never sample
+  // a half-cleared window. The quiesce is kept out of scan test, where its
+  // register shifts.
   logic core_reset_n;
   logic cross_reset_in_n;
+  logic cam_side_in_n;
   logic cross_core_reset_n;
+  logic cross_send_reset_n;
   logic cross_cam_reset_n;
   logic bist_quiesce_q;
 
@@ -81,13 +88,22 @@ module ovf_cam #(
     .rst_out_n (core_reset_n)
   );
 
-  assign cross_reset_in_n = core_rst_n && cam_rst_n && (test_mode || !bist_quiesce_q);
+  assign cam_side_in_n = cam_rst_n && (test_mode || !bist_quiesce_q);
+  assign cross_reset_in_n = core_rst_n && cam_side_in_n;
 
-  ovf_rst_sync u_cross_core_reset (
+  ovf_rst_step u_cross_core_reset (
+    .clk           (core_clk),
+    .own_rst_n     (core_rst_n),
+    .partner_rst_n (cam_side_in_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (cross_core_reset_n)
+  );
+
+  ovf_rst_sync u_cross_send_reset (
     .clk       (core_clk),
     .rst_in_n  (cross_reset_in_n),
     .test_mode (test_mode),
-    .rst_out_n (cross_core_reset_n)
+    .rst_out_n (cross_send_reset_n)
   );
 
   ovf_rst_sync u_cross_cam_reset (
@@ -95,6 +111,17 @@ module ovf_cam #(
     .rst_in_n  (cross_reset_in_n),
     .test_mode (test_mode),
     .rst_out_n (cross_cam_reset_n)
+  );
+
+  // bank address and data, cleared only in step with cam_clk
+  logic bank_reset_n;
+
+  ovf_rst_step u_bank_reset (
+    .clk           (cam_clk),
+    .own_rst_n     (1'b1),
+    .partner_rst_n (cross_reset_in_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (bank_reset_n)
   );
 
   // input registers
@@ -192,6 +219,7 @@ module ovf_cam #(
   ovf_cam_ingest u_ingest (
     .clk            (cam_clk),
     .rst_n          (cross_cam_reset_n),
+    .bank_rst_n     (bank_reset_n),
     .cam_valid      (cam_valid),
     .cam_ready      (cam_ready),
     .cam_data       (cam_data),
@@ -229,6 +257,7 @@ module ovf_cam #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .cross_rst_n    (cross_core_reset_n),
+    .send_rst_n     (cross_send_reset_n),
     .cam_live       (cam_live),
     .completed_gray (completed_gray),
     .marker_req     (marker_req),

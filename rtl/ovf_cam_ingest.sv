@@ -6,6 +6,7 @@
 module ovf_cam_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n,
 
   // camera link
   input  logic        cam_valid,
@@ -198,6 +199,10 @@ module ovf_cam_ingest (
 
   // port A registers
   // Even-column banks take pixels 4k and 4k+2, odd-column banks 4k+1 and 4k+3.
+  // Address and data are cleared in step with the clock, two edges after the
+  // enables, because the banks sample them until 0.85 ns after each edge and
+  // a clear inside that time would redirect a write. A reset near an edge
+  // can then only drop a write, to a row not yet complete.
   logic write_e;
   logic write_o;
   logic write_row_end;
@@ -209,6 +214,14 @@ module ovf_cam_ingest (
     if (!rst_n) begin
       bank_men <= '0;
       write_row_end <= 1'b0;
+    end else begin
+      bank_men <= {write_o, write_o, write_e, write_e};
+      write_row_end <= link_valid && link_row_end;
+    end
+  end
+
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       bank_addr_e <= '0;
       bank_addr_o <= '0;
       bank_din_e0 <= '0;
@@ -216,8 +229,6 @@ module ovf_cam_ingest (
       bank_din_o0 <= '0;
       bank_din_o1 <= '0;
     end else begin
-      bank_men <= {write_o, write_o, write_e, write_e};
-      write_row_end <= link_valid && link_row_end;
       if (write_e) begin
         bank_addr_e <= link_word;
         bank_din_e0 <= {link_data[47:32], link_data[15:0]};

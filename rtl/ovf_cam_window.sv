@@ -8,6 +8,7 @@ module ovf_cam_window (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       cross_rst_n,
+  input  logic       send_rst_n,
 
   // from the camera side, synchronized here
   input  logic       cam_live,
@@ -115,11 +116,25 @@ module ovf_cam_window (
   // live report
   // The core side goes live only once no in-sync pixel from before a crossing
   // reset is still to be read, because the camera starts writing when it sees
-  // the report.
+  // the report. The copy sent to the camera drops at once on a crossing
+  // reset, and the copy used here in step with the rest of the core side.
+  logic live;
+  logic go_live;
+
+  assign go_live = cam_live_sync && !pipe_sync_busy;
+
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
+      live <= 1'b0;
+    end else if (go_live) begin
+      live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
       core_live <= 1'b0;
-    end else if (cam_live_sync && !pipe_sync_busy) begin
+    end else if (go_live) begin
       core_live <= 1'b1;
     end
   end
@@ -185,7 +200,7 @@ module ovf_cam_window (
   logic take;
   logic drop;
 
-  assign take = core_live && !next_valid && (marker_req_sync != marker_ack);
+  assign take = live && !next_valid && (marker_req_sync != marker_ack);
 
   always_comb begin
     if (start) begin
@@ -219,8 +234,8 @@ module ovf_cam_window (
   logic read_row;
   logic read_done;
 
-  assign read_row = core_live && rd_valid && rd_row_end && rd_sync;
-  assign read_done = core_live && rd_valid && rd_strip_end && rd_sync;
+  assign read_row = live && rd_valid && rd_row_end && rd_sync;
+  assign read_done = live && rd_valid && rd_strip_end && rd_sync;
 
   // sync state
   // Tracking is sync while the strip's rows are still being fed and read. It ends
@@ -294,7 +309,7 @@ module ovf_cam_window (
 
   assign follow_reads = tracking || pipe_sync_busy;
   assign target = follow_reads ? read_position : (next_valid ? next_base : completed);
-  assign step = core_live && lies_ahead(target, released);
+  assign step = live && lies_ahead(target, released);
   assign released_next = released + {5'd0, step};
 
   always_ff @(posedge clk or negedge cross_rst_n) begin
@@ -328,7 +343,7 @@ module ovf_cam_window (
     if (!rst_n) begin
       win_ahead <= 1'b0;
     end else begin
-      win_ahead <= p0_pend && (next_ahead || !core_live);
+      win_ahead <= p0_pend && (next_ahead || !live);
     end
   end
 

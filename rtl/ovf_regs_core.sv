@@ -10,6 +10,7 @@ module ovf_regs_core #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_rst_n,
+  input  logic         send_rst_n,
 
   // request from the APB side
   input  logic         req_sync,
@@ -74,6 +75,7 @@ module ovf_regs_core #(
   } kind_t;
 
   state_t      state;
+  logic        req_late;
   logic        req_seen;
   logic        owed;
   logic        accept;
@@ -81,22 +83,32 @@ module ovf_regs_core #(
   logic [9:0]  op_addr;
   logic [31:0] op_wdata;
 
-  assign accept = (state == IDLE) && (req_sync != req_seen);
+  assign accept = (state == IDLE) && (req_late != req_seen);
 
   // handshake, restarted by either reset
+  // A third stage on the request lets the in-step reset land before a toggle
+  // that the APB reset cleared can reach the compare.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
+      req_late <= 1'b0;
       req_seen <= 1'b0;
       owed <= 1'b0;
-      ack_toggle <= 1'b0;
     end else begin
+      req_late <= req_sync;
       if (accept) begin
-        req_seen <= req_sync;
+        req_seen <= req_late;
         owed <= 1'b1;
       end else if (state == RESPOND) begin
         owed <= 1'b0;
-        ack_toggle <= ack_toggle ^ owed;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
+      ack_toggle <= 1'b0;
+    end else if (state == RESPOND) begin
+      ack_toggle <= ack_toggle ^ owed;
     end
   end
 
@@ -198,21 +210,15 @@ module ovf_regs_core #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      resp_error <= 1'b0;
-      resp_data <= '0;
     end else begin
       case (state)
         EXECUTE: begin
           if (kind != KIND_COEF) begin
             state <= RESPOND;
-            resp_error <= (kind == KIND_ERROR);
-            resp_data <= op_write ? 32'd0 : read_value;
           end else if (!op_write) begin
             state <= READ;
           end else if (write_ready) begin
             state <= RESPOND;
-            resp_error <= 1'b0;
-            resp_data <= '0;
           end else if (!link_live) begin
             state <= IDLE;
           end
@@ -227,8 +233,6 @@ module ovf_regs_core #(
         end
         FETCH: begin
           state <= RESPOND;
-          resp_error <= 1'b0;
-          resp_data <= cfg_rdata[32*camera +: 32];
         end
         RESPOND: begin
           state <= IDLE;
@@ -239,6 +243,22 @@ module ovf_regs_core #(
           end
         end
       endcase
+    end
+  end
+
+  // response
+  // No reset, so that an APB side taking it during a core reset reads it
+  // whole. It is read only after an acknowledge toggle.
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE && kind != KIND_COEF) begin
+      resp_error <= (kind == KIND_ERROR);
+      resp_data <= op_write ? 32'd0 : read_value;
+    end else if (state == EXECUTE && op_write && write_ready) begin
+      resp_error <= 1'b0;
+      resp_data <= '0;
+    end else if (state == FETCH) begin
+      resp_error <= 1'b0;
+      resp_data <= cfg_rdata[32*camera +: 32];
     end
   end
 

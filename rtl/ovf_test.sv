@@ -34,9 +34,11 @@ module ovf_test (
   assign unused_scan_en = scan_en;
 
   // resets
-  // The toggle flops on each side are reset from both pins through one
-  // synchronizer, so that a glitch where the pins meet can only lengthen the
-  // reset and never shorten it.
+  // The TAP's toggles are reset from both pins at once, because tap_tck is
+  // often stopped. On the core side the TAP reset arrives in step with
+  // core_clk, so the controller, which is not on it, never samples a
+  // half-cleared request. The TAP side needs no such copy of the core reset,
+  // since its toggles are read on tap_tck only by their own update.
   logic tap_reset_n;
   logic core_reset_n;
   logic tap_link_reset_n;
@@ -69,11 +71,12 @@ module ovf_test (
     .rst_out_n (tap_link_reset_n)
   );
 
-  ovf_rst_sync u_core_link_reset (
-    .clk       (core_clk),
-    .rst_in_n  (both_pins_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_link_reset_n)
+  ovf_rst_step u_core_link_reset (
+    .clk           (core_clk),
+    .own_rst_n     (core_rst_n),
+    .partner_rst_n (tap_trst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_link_reset_n)
   );
 
   // TAP reset as a level on the core clock
@@ -89,10 +92,14 @@ module ovf_test (
   );
 
   // requests to the core clock
+  // A third stage lets the in-step reset land before a toggle that the TAP
+  // reset cleared can reach the compare.
   logic start_toggle;
   logic abort_toggle;
   logic start_sync;
   logic abort_sync;
+  logic start_late;
+  logic abort_late;
   logic start_seen;
   logic abort_seen;
   logic start;
@@ -109,16 +116,20 @@ module ovf_test (
 
   always_ff @(posedge core_clk or negedge core_link_reset_n) begin
     if (!core_link_reset_n) begin
+      start_late <= 1'b0;
+      abort_late <= 1'b0;
       start_seen <= 1'b0;
       abort_seen <= 1'b0;
     end else begin
-      start_seen <= start_sync;
-      abort_seen <= abort_sync;
+      start_late <= start_sync;
+      abort_late <= abort_sync;
+      start_seen <= start_late;
+      abort_seen <= abort_late;
     end
   end
 
-  assign start = start_sync ^ start_seen;
-  assign abort = abort_sync ^ abort_seen;
+  assign start = start_late ^ start_seen;
+  assign abort = abort_late ^ abort_seen;
 
   // status to TCK
   logic        done;

@@ -1,6 +1,7 @@
 // top level, leaves first
 rtl/ovf_sync.sv
 rtl/ovf_rst_sync.sv
+rtl/ovf_rst_step.sv
 rtl/ovf_clkgate.sv
 rtl/ovf_mul.sv
 rtl/ovf_bank.sv

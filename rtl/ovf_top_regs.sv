@@ -51,15 +51,19 @@ module ovf_top_regs #(
   assign unused_scan_en = scan_en;
 
   // resets
-  // Each side's handshake flops are reset from both pins through one
-  // synchronizer, so that a glitch where the pins meet can only lengthen the
-  // reset and never shorten it.
+  // The toggle that leaves each side is reset from both pins at once, so a
+  // stopped partner clock still sees a reset. Everything else of the
+  // crossing takes the partner's reset in step with its own clock, so the
+  // registers of that clock that keep their values never sample a
+  // half-cleared handshake.
   logic core_reset_n;
   logic apb_reset_n;
   logic core_link_reset_n;
+  logic apb_link_reset_n;
+  logic core_send_reset_n;
   // also read as a level by u_core_live
   /* verilator lint_off SYNCASYNCNET */
-  logic apb_link_reset_n;
+  logic apb_send_reset_n;
   /* verilator lint_on SYNCASYNCNET */
   logic both_pins_n;
 
@@ -79,18 +83,34 @@ module ovf_top_regs #(
     .rst_out_n (apb_reset_n)
   );
 
-  ovf_rst_sync u_core_link_reset (
+  ovf_rst_step u_core_link_reset (
+    .clk           (core_clk),
+    .own_rst_n     (core_rst_n),
+    .partner_rst_n (apb_presetn),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_link_reset_n)
+  );
+
+  ovf_rst_step u_apb_link_reset (
+    .clk           (apb_pclk),
+    .own_rst_n     (apb_presetn),
+    .partner_rst_n (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (apb_link_reset_n)
+  );
+
+  ovf_rst_sync u_core_send_reset (
     .clk       (core_clk),
     .rst_in_n  (both_pins_n),
     .test_mode (test_mode),
-    .rst_out_n (core_link_reset_n)
+    .rst_out_n (core_send_reset_n)
   );
 
-  ovf_rst_sync u_apb_link_reset (
+  ovf_rst_sync u_apb_send_reset (
     .clk       (apb_pclk),
     .rst_in_n  (both_pins_n),
     .test_mode (test_mode),
-    .rst_out_n (apb_link_reset_n)
+    .rst_out_n (apb_send_reset_n)
   );
 
   // core reset as a level on the APB side
@@ -101,7 +121,7 @@ module ovf_top_regs #(
   ovf_sync u_core_live (
     .clk   (apb_pclk),
     .rst_n (apb_reset_n),
-    .d     (apb_link_reset_n),
+    .d     (apb_send_reset_n),
     .q     (core_live)
   );
 
@@ -134,6 +154,7 @@ module ovf_top_regs #(
     .clk        (apb_pclk),
     .rst_n      (apb_reset_n),
     .link_rst_n (apb_link_reset_n),
+    .send_rst_n (apb_send_reset_n),
     .core_live  (core_live),
     .psel       (apb_psel),
     .penable    (apb_penable),
@@ -158,6 +179,7 @@ module ovf_top_regs #(
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .link_rst_n  (core_link_reset_n),
+    .send_rst_n  (core_send_reset_n),
     .req_sync    (req_sync),
     .req_write   (req_write),
     .req_addr    (req_addr),

@@ -36,7 +36,9 @@ export MAX_ROUTING_LAYER   = Metal4
 # Scan
 export SCAN_CLOCKS          = core_clk cam_clk
 export SCAN_CHAINS          = 0:core_clk 1:core_clk 2:core_clk 3:core_clk 4:core_clk 5:cam_clk
-export SCAN_END_EXCLUDE     = *stage1* *u_sync*
+# A chain must not end on a synchronizer's first stage or on the flop that
+# holds a partner reset for its synchronizer
+export SCAN_END_EXCLUDE     = *stage1* *u_sync* *_reset.held*
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
 

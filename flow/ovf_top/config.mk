@@ -42,7 +42,9 @@ PARTITION_CHAINS = $(foreach side,n e s w,$(foreach chain,0 1 2 3 4 5,u_cam_$(si
 export SCAN_CLOCKS = core_clk apb_pclk
 export SCAN_CHAINS = $(join $(addsuffix :,$(shell seq 0 23)),$(PARTITION_CHAINS)) \
                      24:core_clk 25:core_clk 26:core_clk 27:core_clk 28:apb_pclk
-export SCAN_END_EXCLUDE   = *stage1* *u_sync*
+# A chain must not end on a synchronizer's inner stage or on the flop that
+# holds a partner reset for its synchronizer
+export SCAN_END_EXCLUDE   = *stage1* *u_sync* *_sync.stage2* *_reset.held*
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
 
