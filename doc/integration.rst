@@ -467,7 +467,8 @@ The chip may release them asynchronously to every clock.
      - an access that starts 3 or more ``apb_pclk`` cycles after the later
        of this reset and ``core_rst_n`` completes normally
    * - ``tap_trst_n``
-     - the TAP, and a running BIST is aborted
+     - the TAP, and a running BIST is aborted. ``DONE`` and ``FAIL`` are
+       cleared, also after a finished run
      - the TAP leaves Test-Logic-Reset from the third rising edge of
        ``tap_tck``, with ``tap_tms`` high until then
 
@@ -591,7 +592,8 @@ tester can follow, is:
    A run takes about 90 us (specification), and run 14's netlist
    simulation saw ``DONE`` first at its capture 96.4 us after START, the
    captures being 5 us apart.
-4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0.
+4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0. A TAP
+   reset clears the result, so read it before any.
 
 ``FAIL`` bit 4p + b is bank b of partition p, and bits 16 and 17 are the
 line buffers.

@@ -148,8 +148,15 @@ Registers
 
 All registers are in the core domain and are reached through the APB
 crossing. Offsets are byte addresses. An access to an offset not listed ends
-with PSLVERR, reads 0 and writes nothing. During a core reset every access
-ends with PSLVERR and reads 0, within 8 cycles of ``apb_pclk``.
+with PSLVERR, reads 0 and writes nothing. At the rated clocks an access ends
+within 10 cycles of ``apb_pclk`` from its setup cycle, except a coefficient
+write that waits on a pending commit (see Commit) and an access that starts 1
+or 2 cycles after ``core_rst_n`` or ``apb_presetn`` rises. During a core reset
+every access ends with PSLVERR and reads 0, within 8 cycles. An access whose
+setup cycle ends at one of the last two rising edges of ``apb_pclk`` before
+``core_rst_n`` rises may instead be held and complete normally after the
+release, within 16 cycles, as does one that starts 1 or 2 cycles after either
+reset rises.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +171,7 @@ ends with PSLVERR and reads 0, within 8 cycles of ``apb_pclk``.
      - RO
      - 31:0
      - 0x4F564631
-     - block identifier
+     - block identifier. A write completes without PSLVERR and changes nothing
    * - 0x004 ``CTRL``
      - RW
      - 3:0
@@ -184,7 +191,7 @@ ends with PSLVERR and reads 0, within 8 cycles of ``apb_pclk``.
      - RO
      - 8
      - 0
-     - ``ACTIVE``, a strip is being fed
+     - ``ACTIVE``, a strip is being fed, from the acceptance of its first pixel until its last pixel is fed or it is abandoned
    * - 
      - RO
      - 9
@@ -327,7 +334,10 @@ port                   dir  width  meaning
 ``pix_height``         in   16     h(x, y)
 ``pix_first``          in   1      first fed pixel of a strip (0, 0)
 ``pix_last``           in   1      last fed pixel of a strip
-``pix_pend``           in   1      a strip start is pending
+``pix_pend``           in   1      a strip start is pending, high from 7 cycles
+                                   after the top starts waiting at a strip's
+                                   first pixel, up to and including the cycle
+                                   of ``pix_first``
 ``pix_strip``          in   2      number of the pending or current strip
 ``win_ready``          out  1      primed for the pending strip
 ``win_ahead``          out  1      holds a marker one strip ahead
@@ -341,7 +351,10 @@ port                   dir  width  meaning
 ``cfg_read``           in   1      read coefficient ``cfg_addr``
 ``cfg_addr``           in   6      {set j[1:0], register r[3:0]}
 ``cfg_wdata``          in   32     write data
-``cfg_rdata``          out  32     read data, two cycles after ``cfg_read``, for one cycle
+``cfg_rdata``          out  32     read data, two cycles after ``cfg_read``, for
+                                   one cycle, and 0 in other cycles. A signed
+                                   field is sign-extended and ``SPAN``
+                                   zero-extended
 ``cfg_commit``         in   1      one-cycle request to commit
 ``cfg_pending``        out  1      commit pending
 ``bist_en``            in   1      BIST enables of the four banks
@@ -353,7 +366,9 @@ port                   dir  width  meaning
 ``bist_bg``            in   1      0 solid, 1 checkerboard background
 ``bist_val``           in   1      data value b
 ``bist_clear``         in   1      clear the sticky fail bits
-``bist_fail``          out  4      sticky fail per bank (e0, e1, o0, o1)
+``bist_fail``          out  4      sticky fail per bank (e0, e1, o0, o1), set 6
+                                   cycles after the ``bist_rd`` that reads a
+                                   wrong word
 ``scan_en``            in   1      1 to shift the chains, 0 to capture
 ``test_mode``          in   1      scan test mode
 ``scan_in``            in   6      chain inputs (0 to 4 core, 5 camera)

@@ -79,10 +79,12 @@ each row's 256 pixels on consecutive cycles and the top never lowers
 * never otherwise.
 
 After a core reset or a BIST run the top accepts and discards pixels until a
-pixel with ``hgt_first``. ``hgt_first`` anywhere inside a running strip, in a row or between rows,
-abandons that strip: rows already fed complete, rows not yet fed are never output, and the
-new strip starts as usual. ``hgt_last`` must come with the 256th pixel of a
-row; otherwise the output is undefined until the next ``hgt_first``.
+pixel with ``hgt_first``. ``hgt_first`` anywhere inside a running strip, in a
+row or between rows, abandons that strip: rows already fed complete, a row
+being fed gives only its pixels fed before ``hgt_first``, and rows not yet fed
+are never output. The new strip then starts as usual. ``hgt_last`` must
+come with the 256th pixel of a row; otherwise the output is undefined until
+the next ``hgt_first``.
 
 Feed and line buffers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +408,9 @@ first strip after a core reset no marker counts as late.
 
 The 2-bit strip numbers are enough because of that pacing. A camera source
 must not deliver a strip that the height stream has passed by two strips or
-more; it skips to the current one, since numbers would otherwise alias.
+more; it skips to the current one, since numbers would otherwise alias. Nor
+may it start a strip more than two strips after the last strip fed, or more
+than one after a strip whose first pixel is held.
 
 While a strip start is pending the top presents the strip's number on
 ``pix_strip`` with ``pix_pend`` high. Against it each partition reports, with
@@ -423,7 +427,10 @@ while ``pix_pend`` is high.
 
 The top accepts the strip's first pixel when every enabled camera reports
 ``win_ready`` or ``win_ahead``, or when ``64 * PRIME_LIMIT`` cycles have passed
-since the first pixel was presented. When the strip's first fed pixel
+since the first pixel was presented. The reports are read from the 16th cycle
+of the wait, so with every enabled camera already primed, or none enabled,
+the pixel is accepted 17 cycles after it is presented (2 with
+``PRIME_LIMIT`` 0). When the strip's first fed pixel
 (``pix_first``) reaches a partition, the partition takes its enable
 (``cfg_enable``, the ``CAM_EN`` bit) for the whole strip, and the camera is
 in sync for the strip if it is enabled and reports ``win_ready`` at that
@@ -496,8 +503,9 @@ reset              effect of that reset alone
 ``apb_presetn``    the APB side to idle; a transfer in flight completes or is
                    cancelled on the core side, which never waits for the APB
                    side; registers keep their values
-``tap_trst_n``     the TAP to Test-Logic-Reset; a running BIST is aborted, its
-                   status cleared, and the engine left as after a BIST
+``tap_trst_n``     the TAP to Test-Logic-Reset; a running BIST is aborted and the
+                   engine left as after a BIST; ``DONE`` and ``FAIL`` are
+                   cleared, also after a finished run
 =================  ============================================================
 
 A crossing's two sides start again only when each has seen the other out of
@@ -506,7 +514,9 @@ side live and no in-sync pixel is still before its bank read, and the camera
 side accepts beats only after it has seen that report. Until then the core
 side ignores the read markers of pixels still in flight. Pixels that passed
 the row decision before a camera reset keep their validity and are read
-before the camera can write again.
+before the camera can write again. Each pixel takes the row decision as it
+enters the partition, 37 cycles before its fused result is presented, so a
+camera reset within a row also invalidates the rest of that row.
 
 Minimum reset length: every reset must be held low for at least 160 ns, which
 is 4 cycles of the slowest clock (``tap_tck``, 40 ns), and for at least 4
@@ -523,8 +533,8 @@ are out of reset: ``hgt_ready`` can rise from 3 core cycles after
 after the later of ``core_rst_n`` and ``apb_presetn`` rises completes
 normally, and ``cam_X_ready`` can rise once the crossing's two sides have
 seen each other live, within 12 cycles of ``cam_X_clk`` after the later of the
-two resets rises. An access presented earlier is held or, on APB, ends with
-PSLVERR.
+two resets rises. An access presented earlier is held, and on APB it either
+completes normally or ends with PSLVERR.
 
 Memory BIST
 -----------
