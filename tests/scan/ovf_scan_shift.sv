@@ -84,6 +84,10 @@ module ovf_scan_shift #(
     resets_n = 1'b1;
     repeat (2) @(negedge clock);
 
+    // Zeros through every chain first: the held APB request and the register
+    // response have no reset, so their flops are unknown until shifted
+    repeat (longest) @(negedge clock);
+
     // Input changes and the output is read at the falling edge, away from
     // the rising edge that shifts. A bit applied at falling edge n is in the
     // first flop after rising edge n and at scan_out from falling edge n + L.
@@ -99,8 +103,8 @@ module ovf_scan_shift #(
     observed.push_back(scan_out);
     observed.push_front('0);
 
-    // Each chain: known output while its reset contents come out, then the
-    // stream delayed by exactly its length
+    // Each chain: known output while the zeros come out, then the stream
+    // delayed by exactly its length
     begin
       int failed;
       int compared;
