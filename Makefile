@@ -258,10 +258,10 @@ $(CAM)/stamps/groute.stamp: $(CAM)/stamps/cts.stamp FORCE
 
 # Detailed routes and antenna repair. They start only from global routes
 # that overflow by no more than ROUTE_OVERFLOW_LIMIT tracks. The partition
-# leaves 13, all against the share of Metal3 that global routing keeps for
-# detailed routing at the east end of the channel between the odd banks,
-# and routes clean.
-ROUTE_OVERFLOW_LIMIT ?= 20
+# leaves 28, one or two tracks on each of 24 edges, all against the share of
+# Metal3 that global routing keeps for detailed routing at the east ends of
+# the channels between the banks, and routes clean.
+ROUTE_OVERFLOW_LIMIT ?= 30
 
 $(CAM)/stamps/route.stamp: $(CAM)/stamps/groute.stamp FORCE
 	$(call stage,$@,$< -s "$(ROUTE_OVERFLOW_LIMIT)", \
@@ -450,7 +450,7 @@ $(TOP)/stamps/groute.stamp: $(TOP)/stamps/cts.stamp FORCE
 
 # With the partition's layer reserve the top left 8 to 11 tracks of
 # overflow on the band's north side under u_cam_s, and routed clean; with
-# its own it leaves none or one.
+# its own it leaves up to 9 tracks in the same place.
 TOP_OVERFLOW_LIMIT ?= 10
 
 $(TOP)/stamps/route.stamp: $(TOP)/stamps/groute.stamp FORCE
@@ -483,15 +483,31 @@ reroute_partial = mkdir -p $(2); \
     $(call layout,$(REROUTE_SCRIPT),$(2)/reroute_$$round.log); \
   done
 
+# The trunk's tapered pieces at the trunk's width, with the signal nets in
+# their way routed again around them. The incremental route can bring a
+# trunk piece back at the default width, so the widening runs again, up to
+# three rounds, until no net is in the way.
+widen_tapers = mkdir -p $(2); \
+  for round in 1 2 3; do \
+    export TAPERS_ODB=$(1)/5_3_fillcell.odb TAPERS_RULE=clock_trunk TAPERS_BLOCKERS=$(2)/taper_nets_$$round.txt; \
+    $(call layout,flow/scripts/trunk_tapers.tcl,$(3)/5_3_trunk_tapers_$$round.log); \
+    grep "^trunk tapers: " $(3)/5_3_trunk_tapers_$$round.log; \
+    if [ ! -s $(2)/taper_nets_$$round.txt ]; then break; fi; \
+    if [ $$round = 3 ]; then echo "trunk tapers: nets still in the way after three rounds, see $(2)"; exit 1; fi; \
+    export PLATFORM_DIR=$(PLATFORM_DIR) REROUTE_ODB=$(1)/5_3_fillcell.odb REROUTE_LIST=$(2)/taper_nets_$$round.txt \
+      REROUTE_OUT_ODB=$(1)/5_3_fillcell.odb FASTROUTE_TCL=flow/scripts/fastroute_top.tcl \
+      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5; \
+    $(call layout,$(REROUTE_SCRIPT),$(2)/taper_reroute_$$round.log); \
+  done
+
 $(TOP)/stamps/eco.stamp: $(TOP)/stamps/route.stamp FORCE
 	$(call stage,$@,$< $(ECO_SCRIPT) $(TOP_SDC_ALL) \
 	    $(REROUTE_SCRIPT) $(addprefix flow/scripts/,partial_nets.tcl trunk_tapers.tcl report_figures.tcl write_def.tcl save_image.tcl) \
 	    -s "$(ECO_HOLD_MARGIN) $(ECO_OPTIONS_TOP) $(ECO_FILL_CELLS)", \
 	  $(call eco_routed,$(TOP_RESULTS),$(TOP_SLOW),$(TOP_FAST),$(TOP_SDC),$(TOP_LOGS)/5_3_eco.log,Metal5,$(ECO_OPTIONS_TOP)); \
 	  $(call reroute_partial,$(TOP_RESULTS),$(TOP)/reroute,$(TOP_LEFS),$(TOP_SLOW),Metal5); \
-	  export TAPERS_ODB=$(TOP_RESULTS)/5_3_fillcell.odb TAPERS_RULE=clock_trunk; \
-	  $(call layout,flow/scripts/trunk_tapers.tcl,$(TOP_LOGS)/5_3_trunk_tapers.log); \
-	  grep "^trunk tapers: " $(TOP_LOGS)/5_3_trunk_tapers.log; \
+	  $(call widen_tapers,$(TOP_RESULTS),$(TOP)/reroute,$(TOP_LOGS)); \
+	  $(call reroute_partial,$(TOP_RESULTS),$(TOP)/reroute_after_tapers,$(TOP_LEFS),$(TOP_SLOW),Metal5); \
 	  $(TOP_LATE) do-5_route do-5_route.sdc; \
 	  export PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FIGURES_SDC=$(TOP_SDC) \
 	    FIGURES_SLOW_LIBS="$(TOP_SLOW)" FIGURES_FAST_LIBS="$(TOP_FAST)" FIGURES_ODB=$(TOP_RESULTS)/5_route.odb \

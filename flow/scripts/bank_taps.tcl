@@ -119,8 +119,11 @@ foreach bank [$block getInsts] {
         $tap_buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         set time [rise_arrival [get_pins $name/$pin] $clock]
-        if {$time ne "" && ($best eq "" || $time < [lindex $best 0])} {
-          set best [list $time $net $x $y $levels]
+        if {$time ne ""} {
+          set distance [expr {abs($time - $target)}]
+          if {$best eq "" || $distance < [lindex $best 5]} {
+            set best [list $time $net $x $y $levels $distance]
+          }
         }
         if {$time ne "" && $time <= $target} break
       }
@@ -131,9 +134,12 @@ foreach bank [$block getInsts] {
       incr levels
     }
 
-    # Short of the target, the tap goes back to the net that gave the
-    # earliest pin, since far up the tree the wire to the bank costs more
-    # than the levels save. Where no net beats the leaf, the leaf is kept.
+    # The tap takes the net that brings the pin nearest the target. A level
+    # past it puts the pin ahead of the whole tree, which the flat clock skew
+    # against the top's registers pays for, and short of the target the
+    # nearest is the earliest pin, since far up the tree the wire to the bank
+    # costs more than the levels save. Where no net beats the leaf, the leaf
+    # is kept.
     lassign $best time net x y levels
     if {$best eq "" || $time >= $pin_time} {
       foreach tap_term $tap_terms {

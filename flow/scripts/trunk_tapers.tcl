@@ -6,11 +6,14 @@
 # each tapered straight piece of wire on the trunk's nets gets the rule's
 # width where the rule's spacing to every other shape on its layer is free:
 # other nets' wires and vias, special nets, ports, and the pins and
-# obstructions of instances, its own pins among them. A piece without that
-# room stays as it is, and the trunk-width check then shows it.
+# obstructions of instances, its own pins among them. Where only other
+# signal nets' wires stand in the way, the piece is widened all the same and
+# those nets are written to TAPERS_BLOCKERS, to be routed again around it. A
+# piece with anything else in the way stays as it is, and the trunk-width
+# check then shows it.
 #
 # Environment: TAPERS_ODB (read, then written in place), TAPERS_RULE (the
-# trunk's non-default rule)
+# trunk's non-default rule), TAPERS_BLOCKERS (written, one net a line)
 
 read_db $::env(TAPERS_ODB)
 set block [ord::get_db_block]
@@ -238,6 +241,7 @@ proc path_write {encoder path} {
 set widened 0
 set kept 0
 set trunk_nets 0
+set blockers {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne $rule} continue
   incr trunk_nets
@@ -259,7 +263,17 @@ foreach net [$block getNets] {
         set near [others_near $box $name [$layer_rule getSpacing] $net]
         set where "[$net getName] $name ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) to\
           ([ord::dbu_to_microns $x2], [ord::dbu_to_microns $y2]), [ord::dbu_to_microns $length] um"
-        if {[llength $near]} {
+        set nets_only [expr {[llength $near] > 0 && [llength [lsearch -all -inline -not $near {net *}]] == 0}]
+        if {$nets_only} {
+          lset paths $index 2 $layer_rule
+          puts "trunk tapers: widened $where to [ord::dbu_to_microns [$layer_rule getWidth]] um over\
+            [join $near {, }], routed again"
+          foreach item $near {
+            lappend blockers [lindex $item 1]
+          }
+          incr changed
+          incr widened
+        } elseif {[llength $near]} {
           puts "trunk tapers: kept $where, within the rule's spacing of [join $near {, }]"
           incr kept
         } else {
@@ -284,5 +298,11 @@ foreach net [$block getNets] {
 if {!$trunk_nets} {
   utl::error FLW 962 "Trunk tapers: no net has the rule $::env(TAPERS_RULE)."
 }
-puts "trunk tapers: $widened widened, $kept kept on $trunk_nets nets"
+set blockers [lsort -unique $blockers]
+set file [open $::env(TAPERS_BLOCKERS) w]
+foreach name $blockers {
+  puts $file $name
+}
+close $file
+puts "trunk tapers: $widened widened, $kept kept on $trunk_nets nets, [llength $blockers] nets to route again"
 write_db $::env(TAPERS_ODB)
