@@ -449,9 +449,10 @@ $(TOP)/stamps/groute.stamp: $(TOP)/stamps/cts.stamp FORCE
 	  cat $(TOP_REPORTS)/figures_grt.txt $(TOP)/groute/overflow.txt)
 
 # With the partition's layer reserve the top left 8 to 11 tracks of
-# overflow on the band's north side under u_cam_s, and routed clean; with
-# its own it leaves up to 9 tracks in the same place.
-TOP_OVERFLOW_LIMIT ?= 10
+# overflow on the band's north side under u_cam_s, and routed clean. With
+# its own it leaves 6 to 17, one track on each edge in the same place,
+# against the share kept back for detailed routing, and routes clean.
+TOP_OVERFLOW_LIMIT ?= 20
 
 $(TOP)/stamps/route.stamp: $(TOP)/stamps/groute.stamp FORCE
 	$(call stage,$@,$< -s "$(TOP_OVERFLOW_LIMIT)", \
@@ -462,9 +463,10 @@ $(TOP)/stamps/route.stamp: $(TOP)/stamps/groute.stamp FORCE
 	  echo "router_violations $$(grep -c "violation type" $(TOP_REPORTS)/5_route_drc.rpt || true)")
 
 # Nets whose wires OpenROAD's extraction, as sign-off runs it, leaves in
-# pieces are routed again, up to three rounds. The router's own extraction
-# does not show them. The partition passes sign-off's parasitics check
-# without this step.
+# pieces are routed again, up to three rounds, kept to Metal3, Metal4 and
+# then Metal2 and above, since the router gives a net the same route again
+# under the same rule. The router's own extraction does not show them. The
+# partition passes sign-off's parasitics check without this step.
 reroute_partial = mkdir -p $(2); \
   for round in 1 2 3 4; do \
     export DEF_ODB=$(1)/5_3_fillcell.odb DEF_FILE=$(2)/partial.def; \
@@ -477,9 +479,10 @@ reroute_partial = mkdir -p $(2); \
     echo "round $$round: $${count:-no count of} nets with wires in pieces"; \
     if [ "$$count" = 0 ]; then break; fi; \
     if [ $$round = 4 ] || [ -z "$$count" ]; then echo "reroute: nets still in pieces, see $(2)"; exit 1; fi; \
+    bottom=$$(echo Metal3 Metal4 Metal2 | cut -d' ' -f$$round); \
     export PLATFORM_DIR=$(PLATFORM_DIR) REROUTE_ODB=$(1)/5_3_fillcell.odb REROUTE_LIST=$(2)/partial_nets_$$round.txt \
       REROUTE_OUT_ODB=$(1)/5_3_fillcell.odb FASTROUTE_TCL=flow/scripts/fastroute_top.tcl \
-      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5); \
+      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) REROUTE_BOTTOM_LAYER=$$bottom; \
     $(call layout,$(REROUTE_SCRIPT),$(2)/reroute_$$round.log); \
   done
 
@@ -489,14 +492,15 @@ reroute_partial = mkdir -p $(2); \
 # three rounds, until no net is in the way.
 widen_tapers = mkdir -p $(2); \
   for round in 1 2 3; do \
-    export TAPERS_ODB=$(1)/5_3_fillcell.odb TAPERS_RULE=clock_trunk TAPERS_BLOCKERS=$(2)/taper_nets_$$round.txt; \
+    export TAPERS_ODB=$(1)/5_3_fillcell.odb TAPERS_RULE=clock_trunk TAPERS_BLOCKERS=$(2)/taper_nets_$$round.txt \
+      TAPERS_REROUTE_LENGTH=2.0; \
     $(call layout,flow/scripts/trunk_tapers.tcl,$(3)/5_3_trunk_tapers_$$round.log); \
     grep "^trunk tapers: " $(3)/5_3_trunk_tapers_$$round.log; \
     if [ ! -s $(2)/taper_nets_$$round.txt ]; then break; fi; \
     if [ $$round = 3 ]; then echo "trunk tapers: nets still in the way after three rounds, see $(2)"; exit 1; fi; \
     export PLATFORM_DIR=$(PLATFORM_DIR) REROUTE_ODB=$(1)/5_3_fillcell.odb REROUTE_LIST=$(2)/taper_nets_$$round.txt \
       REROUTE_OUT_ODB=$(1)/5_3_fillcell.odb FASTROUTE_TCL=flow/scripts/fastroute_top.tcl \
-      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5; \
+      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REROUTE_BOTTOM_LAYER=Metal2; \
     $(call layout,$(REROUTE_SCRIPT),$(2)/taper_reroute_$$round.log); \
   done
 

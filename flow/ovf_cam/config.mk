@@ -66,10 +66,13 @@ export GPL_TIMING_DRIVEN = 0
 
 # Repair after global placement
 # The wire estimate runs short of the routed wires, so the limits keep a fifth
-# in hand. Wires are cut at 1,500 um, since a repeater on a shorter one costs
-# more delay than it saves on these layers.
+# in hand, and a quarter of the capacitance limit: a wire from one bank
+# channel round the bank column to another read 301 fF on sign-off's
+# extraction against its driver's 300 fF with a fifth. Wires are cut at
+# 1,500 um, since a repeater on a shorter one costs more delay than it saves
+# on these layers.
 export SLEW_MARGIN     = 20
-export CAP_MARGIN      = 20
+export CAP_MARGIN      = 25
 export MAX_WIRE_LENGTH = 1500
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_placed.tcl
 

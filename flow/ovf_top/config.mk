@@ -97,7 +97,7 @@ export TRUNK_FINE_CELL   = sg13g2_buf_1
 # sign-off's extraction, and repair after the tree moves it too, by the
 # allowance that the routed trunk's check (trunk.stamp) measures.
 export TRUNK_BALANCE_CORNER    = fast
-export TRUNK_SIGNOFF_ALLOWANCE = 0.085
+export TRUNK_SIGNOFF_ALLOWANCE = 0.070
 export TRUNK_FINE_STEP         = 0.025
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE  = 8

@@ -7,13 +7,17 @@
 # width where the rule's spacing to every other shape on its layer is free:
 # other nets' wires and vias, special nets, ports, and the pins and
 # obstructions of instances, its own pins among them. Where only other
-# signal nets' wires stand in the way, the piece is widened all the same and
-# those nets are written to TAPERS_BLOCKERS, to be routed again around it. A
-# piece with anything else in the way stays as it is, and the trunk-width
-# check then shows it.
+# signal nets' wires stand in the way of a piece longer than
+# TAPERS_REROUTE_LENGTH, the piece is widened all the same and those nets are
+# written to TAPERS_BLOCKERS, to be routed again around it. A shorter piece
+# is the entry to a pin, which the trunk-width check leaves out, and is not
+# worth a net routed again: once, a long net routed again that way came out
+# in pieces. A piece with anything else in the way stays as it is, and the
+# trunk-width check then shows it.
 #
 # Environment: TAPERS_ODB (read, then written in place), TAPERS_RULE (the
-# trunk's non-default rule), TAPERS_BLOCKERS (written, one net a line)
+# trunk's non-default rule), TAPERS_BLOCKERS (written, one net a line),
+# TAPERS_REROUTE_LENGTH (um)
 
 read_db $::env(TAPERS_ODB)
 set block [ord::get_db_block]
@@ -263,7 +267,8 @@ foreach net [$block getNets] {
         set near [others_near $box $name [$layer_rule getSpacing] $net]
         set where "[$net getName] $name ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) to\
           ([ord::dbu_to_microns $x2], [ord::dbu_to_microns $y2]), [ord::dbu_to_microns $length] um"
-        set nets_only [expr {[llength $near] > 0 && [llength [lsearch -all -inline -not $near {net *}]] == 0}]
+        set nets_only [expr {[llength $near] > 0 && [llength [lsearch -all -inline -not $near {net *}]] == 0
+          && $length > [ord::microns_to_dbu $::env(TAPERS_REROUTE_LENGTH)]}]
         if {$nets_only} {
           lset paths $index 2 $layer_rule
           puts "trunk tapers: widened $where to [ord::dbu_to_microns [$layer_rule getWidth]] um over\
