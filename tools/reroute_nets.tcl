@@ -1,8 +1,10 @@
 # Wires of the listed nets taken up and routed again
 # The router gives the same nets the same routes again, so each is kept to
-# Metal3 and above but for its pin access, with the router's own
+# a higher layer and above but for its pin access, with the router's own
 # set_net_routing. On the one top net that OpenROAD's extraction split, that
-# moved the driver's pin access, and the net then extracted whole.
+# moved the driver's pin access, and the net then extracted whole. The
+# lowest layer is REROUTE_BOTTOM_LAYER, so that a net which still comes
+# apart can be given another route.
 read_db $::env(REROUTE_ODB)
 set block [ord::get_db_block]
 set file [open $::env(REROUTE_LIST) r]
@@ -18,7 +20,7 @@ foreach name $names {
     utl::error FLW 961 "Reroute: no net $name."
   }
   odb::dbWire_destroy [$net getWire]
-  set_net_routing -layers Metal3-$::env(MAX_ROUTING_LAYER) $name
+  set_net_routing -layers $::env(REROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) $name
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
