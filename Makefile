@@ -884,7 +884,7 @@ test-floorplan: $(CAM)/stamps/def.stamp
 
 # Every step runs in order, and a failed one fails the target. With make -k
 # the later steps still run.
-CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault test-rdc test-rdc-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
+CI_STEPS = test-model test-layout-checks scan-shift-case test-datapath test-datapath-fault test-bist-ctrl test-bist-ctrl-fault test-rdc test-rdc-fault test-rdc-sync test-rdc-sync-fault formal-quick formal-faults signoff-ci-cam signoff-ci-top ci-flow early-cam early-top check-floorplan
 KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),true,false)
 
 ci:

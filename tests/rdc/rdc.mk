@@ -135,3 +135,26 @@ test-rdc-fault:
 	    ("RDC PASS: "*) echo "test-rdc-fault: $(fault) passes $$fault_test, so the test can't see it"; exit 1 ;; \
 	    (*) echo "test-rdc-fault: $(fault) ended with \"$$verdict\", expected \"$$expect\""; exit 1 ;; \
 	  esac;)
+
+# The reset synchronizers on their own, edge by edge, and two faults that
+# must fail it: the plain synchronizer's first stage stuck at 1 and the
+# partner copy's held flop stuck at 1
+RDC_SYNC_FAULTS ?= rdc_sync_stage1_stuck rdc_step_held_stuck
+rdc_sync_run = $(call sim_run,$(1),rdc_sync_tb,$(2)/ovf_rst_sync.sv $(2)/ovf_rst_step.sv $(RDC_DIR)/rdc_sync_tb.sv,,,$(3),SYNC)
+
+.PHONY: test-rdc-sync test-rdc-sync-fault
+test-rdc-sync:
+	@$(call rdc_sync_run,$@,$(RDC_RTL),$(RDC)/sync/sim.log)
+
+test-rdc-sync-fault:
+	@set -e; \
+	$(foreach fault,$(RDC_SYNC_FAULTS), \
+	  file="$(call rdc_fault_field,$(fault),file)"; \
+	  [ -n "$$file" ] || { echo "$@: tests/cases/$(fault).sed names no file"; exit 1; }; \
+	  copy=$(RDC)/sync_fault/$(fault); rm -rf $$copy; mkdir -p $$copy; cp $(RDC_RTL)/ovf_rst_sync.sv $(RDC_RTL)/ovf_rst_step.sv $$copy; \
+	  sed -f tests/cases/$(fault).sed $(RDC_RTL)/$$file > $$copy/$$file; \
+	  if cmp -s $(RDC_RTL)/$$file $$copy/$$file; then echo "$@: $(fault) changes nothing in $$file"; exit 1; fi; \
+	  if ( $(call rdc_sync_run,$(fault),$$copy,$$copy/sim.log) ) > $$copy/run.txt 2>&1; then \
+	    echo "$@: $(fault) passes the synchronizer test, so the test can't see it"; exit 1; fi; \
+	  grep -q "^SYNC FAIL: " $$copy/sim.log || { echo "$@: $(fault) ended without a SYNC FAIL line"; cat $$copy/run.txt; exit 1; }; \
+	  echo "$@: $(fault) fails as it must, $$(grep -m1 "^SYNC FAIL: " $$copy/sim.log | cut -d' ' -f3-)";)
