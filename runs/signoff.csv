@@ -1,34 +1,34 @@
 name,figure,value
 ovf_cam,bench_fused_mpixel_per_s,102.407
 ovf_cam,bench_latency_max_cycles,332
-ovf_cam,cell_area_um2,419125
+ovf_cam,cell_area_um2,423156
 ovf_cam,core_area_um2,1.94445e+06
 ovf_cam,die_area_um2,2.05153e+06
-ovf_cam,excepted_endpoints,14140
+ovf_cam,excepted_endpoints,14188
 ovf_cam,exceptions,12
-ovf_cam,hold_slack_ns,0.114474
+ovf_cam,hold_slack_ns,0.108889
 ovf_cam,max_delays_ns,48.68
 ovf_cam,period_ns,8.68
-ovf_cam,power_mw,31.6767
-ovf_cam,setup_slack_ns,0.900616
-ovf_cam,synth_cells,19967
-ovf_cam,timed_endpoints,43706
-ovf_cam,wire_length_um,1.24845e+06
+ovf_cam,power_mw,31.3091
+ovf_cam,setup_slack_ns,0.781442
+ovf_cam,synth_cells,19901
+ovf_cam,timed_endpoints,43778
+ovf_cam,wire_length_um,1.24226e+06
 ovf_top,bench_fused_mpixel_per_s,102.407
 ovf_top,bench_latency_max_cycles,332
-ovf_top,cell_area_um2,413101
+ovf_top,cell_area_um2,413703
 ovf_top,core_area_um2,9.55425e+06
 ovf_top,die_area_um2,9.79881e+06
-ovf_top,excepted_endpoints,13700
+ovf_top,excepted_endpoints,13516
 ovf_top,exceptions,18
-ovf_top,hold_slack_ns,0.089012
+ovf_top,hold_slack_ns,0.070775
 ovf_top,max_delays_ns,48.68
 ovf_top,period_ns,8.68
-ovf_top,power_mw,158.074
-ovf_top,setup_slack_ns,0.3252
-ovf_top,synth_cells,20972
-ovf_top,timed_endpoints,41214
-ovf_top,wire_length_um,1.76007e+06
+ovf_top,power_mw,156.731
+ovf_top,setup_slack_ns,0.188677
+ovf_top,synth_cells,21293
+ovf_top,timed_endpoints,41158
+ovf_top,wire_length_um,1.84205e+06
 ovf_top_eco,bench_fused_mpixel_per_s,102.407
 ovf_top_eco,bench_latency_max_cycles,332
 ovf_top_eco,cell_area_um2,417597
