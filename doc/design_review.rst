@@ -14,7 +14,11 @@ release 2.0, which recovers area with the same function, was reviewed
 against the specification and release 1.1's RTL (A1 to A5), and run 11's
 check of the partition's Liberty view against flat timing gave A6. The plan
 for release 2.1, the facing-weight floor made as an ECO on release 2.0's
-routed top, was reviewed in the same way (E1 to E9).
+routed top, was reviewed in the same way (E1 to E9); the make targets that
+cover those run at commit 43d00ae. D1 to D7 are the
+reset-domain crossings of release 2.1, where a reset of one domain alone
+cleared registers that registers of another domain's clock, not on that
+reset, kept sampling; release 2.2 carries their fixes.
 Each row gives the case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst describes them).
@@ -362,3 +366,38 @@ plusargs (tb/README.rst describes them).
      - moderate
      - The bound on rerouted nets leaves room for them, the trunk's tapered pieces are widened again, and the trunk-width check runs again.
      - the trunk-width check on the ECO's top
+   * - D1
+     - After a finished BIST run both of the core side's START detectors hold 1. A TAP reset alone clears them asynchronously to the core clock, and a core edge between the two clears gives ``start`` 1: the controller, which is on the core reset only, enters DRAIN, ``hgt_ready`` falls inside a row and the strip is abandoned. ABORT's detectors are built the same way.
+     - serious
+     - The core side takes the TAP reset in step with the core clock (Jonquil-OVF specification, Resets), and the request synchronizer has a third stage, so the in-step reset lands before the cleared toggle reaches the compare.
+     - ``make test-rdc`` (``tap_reset``, ``tap_late``) and its faults ``rdc_step_async`` and ``rdc_tap_two_stages``
+   * - D2
+     - An APB reset alone clears the core side's request detectors asynchronously while the register file's job, on the core reset only, samples them. An edge between the clears runs the last access again, and one that also meets the held request being cleared writes another register with another value.
+     - serious
+     - The core side takes the APB reset in step, the request synchronizer has a third stage, and the held request has no reset, so the core side reads it whole.
+     - ``make test-rdc`` (``apb_reset``, ``apb_late``) and its faults ``rdc_regs_core_link`` and ``rdc_req_two_stages``
+   * - D3
+     - A core reset during an APB access clears the APB side's acknowledge detectors asynchronously, and an APB edge between the clears ends the access with ``pready``, no PSLVERR and the read data of a core side being reset.
+     - serious
+     - The APB side takes the core reset in step, the acknowledge synchronizer has a third stage, and the response has no reset. An access then ends with the core's answer or with PSLVERR and data 0.
+     - ``make test-rdc`` (``core_reset``, ``core_late``) and its fault ``rdc_regs_apb_link``. No test shows the acknowledge's third stage (tests/rdc/README.rst, Limits).
+   * - D4
+     - A camera reset alone clears the banks' write address and data asynchronously to ``cam_X_clk``. Reaching the pins 0.38 to 0.74 ns after an edge that writes, it keeps A_MEN at 1 but moves address and data inside their hold time, and the bank writes 0 to word 0, a row of the current window.
+     - serious
+     - Address and data are cleared in step with ``cam_X_clk``, two edges after the write enables, so a reset near an edge can only drop a write, to a row not yet complete.
+     - ``make test-rdc`` (``cam_ingest``) and its fault ``rdc_ingest_bank_reset``
+   * - D5
+     - ``row_ok`` and ``row_head`` are on the core reset but load from ``tracking`` and ``head``, which the camera's crossing reset clears. A core edge inside that clear's skew gives ``row_ok`` 1 with a partly cleared ``row_head``, and the pixel reads other rows as valid.
+     - serious
+     - The core side of the camera crossing takes the camera reset and the BIST quiesce in step. The live report sent to the camera keeps a copy cleared at once.
+     - ``make test-rdc`` (``cam_window``) and its fault ``rdc_window_cross_reset``
+   * - D6
+     - A core reset alone clears the TAP's START and ABORT toggles asynchronously to ``tap_tck``.
+     - none
+     - No register of ``tap_tck`` outside that reset reads the toggles: only their own update does, and the core side's synchronizer, which the core reset clears too. They stay cleared at once by either pin, because ``tap_tck`` is often stopped and a toggle left at 1 would start a run after the core reset.
+     - sign-off's crossings check (structure only); no test
+   * - D7
+     - The BIST status (``DONE``, ``RUNNING``, ``FAIL``) crosses to ``tap_tck`` as levels, each through two flops, and a core reset clears it asynchronously. A capture in the ``tap_tck`` cycle of a core reset can read old and cleared bits mixed.
+     - minor
+     - Nothing on ``tap_tck`` acts on the status, and a core reset clears the result anyway. The integration notes' BIST procedure says to read the result before any reset.
+     - no test

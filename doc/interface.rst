@@ -7,8 +7,9 @@ in the Jonquil-OVF specification. Every handshake is valid/ready: a transfer
 happens in a cycle where both are high at the rising edge of the interface's
 clock.
 
-This is release 2.1. Release 2.0 has the same ports and differs only in the
-register ``W_FLOOR``, which it lacks, and in the IDCODE (see Releases).
+This is release 2.2, whose ports, registers and IDCODE are release 2.1's.
+Release 2.0 has the same ports and differs only in the register
+``W_FLOOR``, which it lacks, and in the IDCODE (see Releases).
 
 Top ports
 ---------
@@ -280,7 +281,10 @@ is the same as in release 2.0, bit for bit. ``ID`` reads 0x4F564631 on both,
 so software tells the two dies apart by reading ``W_FLOOR``. On release 2.0
 the read ends with PSLVERR, as at any offset not listed, and on release 2.1
 it completes and returns the value last written (0 after a core reset).
-Through the TAP the IDCODE gives the version.
+Through the TAP the IDCODE gives the version. Release 2.2 reads the same as
+release 2.1. It differs in how a reset near a clock edge meets the crossings
+(Jonquil-OVF specification, Resets), and an APB access takes about one core
+and one ``apb_pclk`` cycle longer than on release 2.1.
 
 TAP
 ---
@@ -376,9 +380,10 @@ port                   dir  width  meaning
 =====================  ===  =====  =================================================
 
 The BIST quiesce is a level. Inside the partition ``bist_quiesce`` is
-registered once, and that register drives both the crossing reset and, one
-core cycle later, ``bist_quiesce_ack``, so the acknowledge rises two core
-edges after the pin and falls two edges after it. At the top each
+registered once. That register resets the camera side of the crossing at
+once and the core side two core edges later, in step with the core clock,
+and drives ``bist_quiesce_ack`` one core cycle later, so the acknowledge
+rises two core edges after the pin and falls two edges after it. At the top each
 partition's acknowledge is registered beside the partition's pin, and the
 BIST controller leaves QUIESCE for SETUP, raising the macros' BIST enables,
 on the core edge after all four of those registers hold 1. That is one core

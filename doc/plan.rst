@@ -521,11 +521,26 @@ camera reset within a row also invalidates the rest of that row.
 Minimum reset length: every reset must be held low for at least 160 ns, which
 is 4 cycles of the slowest clock (``tap_tck``, 40 ns), and for at least 4
 cycles of every running clock that shares a crossing with it. That covers the
-two-flop synchronizers of every partner domain and the handshakes. Every copy
-of a reset in a partner domain asserts asynchronously, so a stopped partner
-clock (``tap_tck`` is often stopped) still sees it at once; only the release
-waits for that clock. The pipelines are cleared asynchronously and need no
-clock cycles.
+synchronizers of every partner domain and the handshakes. The pipelines are
+cleared asynchronously and need no clock cycles.
+
+In a partner domain a reset clears at once only the registers that send to
+the resetting domain: the APB request toggle, the core side's acknowledge
+toggle, the TAP's START and ABORT toggles and the core side's live report to
+a camera. A stopped partner clock (``tap_tck`` is often stopped) still sees
+those cleared. The rest of the partner domain's side of a crossing takes the
+reset in step with its own clock, two edges after the pin falls, and
+releases it three edges after the pin rises. A reset that comes while that
+clock is stopped is applied at its first two edges. The registers of that
+clock that the reset leaves alone, such as the BIST controller, the register
+file's job and the row decision, then never sample a half-cleared crossing,
+so a reset near a clock edge can drop a request, an acknowledge or a bank
+write but never create, repeat or redirect one. Two rules follow from it.
+The request, acknowledge and TAP toggles pass three synchronizer stages, so
+that the in-step reset lands before a toggle that the other side's reset
+cleared reaches the compare. The camera banks' write address and data are
+cleared in step with ``cam_X_clk``, two edges after the write enables, since
+the banks sample them until 0.85 ns after each edge.
 
 A reset ends for a port when the port's own domain and the logic behind it
 are out of reset: ``hgt_ready`` can rise from 3 core cycles after
@@ -810,8 +825,10 @@ publishing, marker requests) and the core side (synchronizer samples, marker
 acknowledge, the strip start and row decisions, release) are separate rules,
 so every interleaving of the two clocks is explored. The core side's read
 pipeline advances one stage per core tick over two stages and reads the
-window at its end. A camera reset asserts on both sides at once and releases
-on each separately. The model checks that every in-sync read finds its own
+window at its end. A camera reset asserts on both sides in one step and
+releases on each separately. The model leaves out the two core cycles before
+the core side's in-step reset lands, since what the core side takes from the
+camera side in them is cleared with it. The model checks that every in-sync read finds its own
 camera rows of its own strip in the slots, that the camera never writes a
 slot that an in-flight read needs, that a camera strip is never fused with
 another height strip, and that no acknowledge or marker arrives where none is
@@ -873,6 +890,23 @@ top beside its pin, before the AND, so the partition's output path ends at
 a flop in both views, and the acknowledge reaches the BIST controller one
 core cycle later (doc/interface.rst gives the cycle).
 
+RTL 2.2 is at commit a1844d3. It holds release 2.1's floor and IDCODE
+(commit 5e7a8a6) and the reset rules of Resets, which keep a reset of one
+domain alone from creating, repeating or redirecting an event in another
+(commit a1844d3).
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's function with the reset rules above. Both
+levels are laid out again from the RTL folder, on release 2.0's floorplans,
+and signed off as release 2.0 was (``make release``). The IDCODE stays
+0x10F50001. The testbench patch of release 2.1 is tests/bench/floor.patch,
+which make applies to a copy of the locked testbench for both levels'
+sign-off. Release 2.1's ECO, below, is not part of the build. Its make
+stages (eco/eco.mk), RTL patch, scripts and sign-off configuration stay in
+the tree and run at commit 43d00ae.
+
 Release 2.1: a functional ECO
 -----------------------------
 
@@ -892,17 +926,17 @@ Releases).
 Sources
 ~~~~~~~
 
-The RTL and testbench folders stay release 2.0's. The change is one patch
-for the RTL and one for the testbench, both in the ``eco`` folder, and make
-applies them to a copy in the build folder. The RTL patch touches only the
-top's modules: the register file (the register, its decode and its read),
-the TAP (the IDCODE) and the weight stage. The patched RTL is synthesized
-by the same script and settings as release 2.0's top. Release 2.0 stays
-buildable from the same checkout, where its routed top is the ECO's start,
-and from commit 0f306fb.
+At release 2.1 the RTL and testbench folders were release 2.0's. The change
+was one patch for the RTL and one for the testbench, both in the ``eco``
+folder, and make applied them to a copy in the build folder. The RTL patch
+touches only the top's modules: the register file (the register, its decode
+and its read), the TAP (the IDCODE) and the weight stage. The patched RTL
+was synthesized by the same script and settings as release 2.0's top, and
+release 2.0 stayed buildable from the same checkout, where its routed top
+is the ECO's start.
 
-The partition's RTL does not change, so CI repeats none of the partition's
-checks on the patched copy and adds only the patched testbench, coverage
+The partition's RTL did not change, so CI repeated none of the partition's
+checks on the patched copy and added only the patched testbench, coverage
 and mutants of the top. The patched testbench checks the floor against the
 model on three strips: tie, whose floor of 876 equals 34 valid weights
 exactly, raised, whose floor is written while tie's strip runs, and full,

@@ -280,3 +280,21 @@ lines, the cause and what followed.
      - (incremental)
      - 0
      - 417,597 (26,254 cells, fill and decap aside)
+   * - `17 reset crossings, layouts of release 2.2 <17_reset_crossings.rst>`_
+     - ovf_cam
+     - recording sign-off run
+     - +0.781
+     - 0
+     - +0.109 (fast)
+     - 16
+     - 0
+     - 423,156 (24,341 cells, fill and decap aside)
+   * - `17 reset crossings, layouts of release 2.2 <17_reset_crossings.rst>`_
+     - ovf_top
+     - recording sign-off run
+     - +0.189
+     - 0
+     - +0.071 (fast)
+     - 12
+     - 0
+     - 413,703 (26,088 cells, fill and decap aside)
