@@ -9,37 +9,21 @@ document gives what the chip team needs to place it, connect it, time it and
 test it. Ports and registers are described in the Jonquil-OVF interface
 document, and their behaviour in the Jonquil-OVF specification.
 
-This document describes release 2.1. Its top is release 2.0's routed top
-with a functional ECO: the register ``W_FLOOR`` at offset 0x018 (Jonquil-OVF
-interface, Registers) and the IDCODE 0x10F50001, version 1. For the chip
-nothing else changes. The pins, the pin order, the outline, the partitions
-and their placement, the supply grid and the core clock's trunk are release
-2.0's, as sign-off's frozen check of the ECO's top confirms, and the
-partitions are release 2.0's, unchanged. The ECO adds 754 cells to the top,
-which shows in the top's power, drop and timing figures, and 10 flops to
-the scan chains 24 and 26 (Scan below). Software tells the dies apart by
-reading ``W_FLOOR``, which ends with PSLVERR on release 2.0. The scan
-figures and the IDCODE below are release 2.1's (run 16). The other figures
-are release 2.0's, measured as the paragraph below says; release 2.1's own
-power, drop, current density, clock insertion and timing are in its release
-run's record (runs/16_release_2_1.rst), and the views of release 2.1 are
-written by ``make views-eco`` into build/eco/views/.
+This document describes release 2.2. For the chip it is release 2.1 on new
+layouts: the ports, the pins and their order, the outline, the placement of
+the partitions and the supply grid are those of releases 2.0 and 2.1, as
+run 17's DEFs confirm. Both levels were laid out again from the RTL, so
+the cells, the routes and the clock trees of the top and the partitions
+are new. The register ``W_FLOOR`` at offset 0x018 (Jonquil-OVF
+interface, Registers) is the same as in release 2.1, and the IDCODE stays
+0x10F50001, version 1. The RTL changes how each reset meets the
+clock-domain crossings (Resets below).
 
-The block's geometry is that of release 2.0, measured on the layouts of
-run 12 (runs/12_trunk_tapers.rst, commit 2f9154c). It covers the outline,
-rows, partitions, pins, supply shapes and taps, keep-outs, fill margins,
-the core clock's trunk and the antenna diodes. The release layouts of
-run 13 (runs/13_closure_2_0.rst) keep that geometry (their DEFs give both
-levels the same pins, die area and partition placements as run 12's) and
-add the register on each partition's quiesce acknowledge, placed beside the
-partition's pin (commit 705f8aa). Every other figure comes from the release 2.0 run,
-run 14: one ``make release THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout
-of commit 0f306fb, whose DEFs are identical to run 13's. This covers the
-drop, tap currents, current density, insertion, scan chains, BIST, views,
-density and the fill bound, and the figures of what is not signed off. A
-figure marked with another run comes from that run and was not measured
-again. Positions are in um from the block's lower-left corner, and pin
-positions are the centres of the pin shapes in run 12's DEF. The LEF of
+Every figure comes from release 2.2's layouts, those of run 17 (runs/17_reset_crossings.rst, commit f16c79d), from their
+sign-off and from the project's own checks on them, unless it names
+another run. The release run, run 18, builds the same layouts again from a
+clean checkout. Positions are in um from the block's lower-left corner, and
+pin positions are the centres of the pin shapes in run 17's DEF. The LEF of
 the views (``build/views/ovf_top/ovf_top.lef``) is the exact reference for
 every pin and obstruction.
 
@@ -47,7 +31,7 @@ Outline and placement
 ---------------------
 
 The outline is 4423.68 x 2215.08 um (9,798,805 um2, ``die_area_um2`` of
-run 14's sign-off), with the origin of the LEF and GDS at its lower-left
+run 17's sign-off), with the origin of the LEF and GDS at its lower-left
 corner. The block was built and signed off in R0 (N), with the partitions
 to the north, and no other orientation was checked, so it must be placed in
 R0.
@@ -191,28 +175,28 @@ VSS, 15 um high, broken only around the VDD taps. Chip TopMetal2 of the
 other rail that runs along either edge must therefore keep 5 um from it
 (TM2.bR, for wires over 5 um wide on a run of more than 50 um).
 
-With those ideal sources, the top's sign-off in run 14 measured a static
-drop of 4.63 mV (0.39%) on VDD and 6.45 mV (0.54%) on VSS at 158.1 mW of
-workload power, and the partition's 1.08 mV (0.09%) on VDD. The partition's
+With those ideal sources, the top's sign-off in run 17 measured a static
+drop of 4.60 mV (0.38%) on VDD and 6.43 mV (0.54%) on VSS at 156.7 mW of
+workload power, and the partition's 1.36 mV (0.11%) on VDD. The partition's
 drop and the top's, summed and scaled to 1.25 times that power, came to
-7.1 mV on VDD and 8.7 mV on VSS against the specification's 24 mV (2%). At
-that power (197.6 mW) the taps carried the currents below
+7.4 mV on VDD and 8.6 mV on VSS against the specification's 24 mV (2%). At
+that power (195.9 mW) the taps carried the currents below
 (``make ir-em-report``, build/reports/ir_em/ovf_top.txt), numbered west to
 east, odd on the north edge and even on the south.
 
 ===== ===== ===== ===== ===== ===== ===== =========
 rail  1     2     3     4     5     6     total mA
 ===== ===== ===== ===== ===== ===== ===== =========
-VDD   29.2  24.7  28.9  30.7  27.7  23.4  164.6
-VSS   21.1  27.6  28.1  33.0  23.5  31.3  164.6
+VDD   28.9  24.6  28.6  30.3  27.5  23.3  163.2
+VSS   21.0  27.5  27.2  32.8  23.8  31.0  163.2
 ===== ===== ===== ===== ===== ===== ===== =========
 
-At that power the worst current density inside the block was 0.414 of 60%
-of the LEF's DC limit, on a Metal1 VDD rail of the partition, judged on the
-project's line model of the rails. In the top the worst was 0.338, on the
-Metal1 VSS rail under the core clock trunk's split buffers at W/2. Off the
-rails the worst was 0.304, the TopVia1 stack at the south VSS tap at
-x = 734.82 um.
+At that power the worst current density inside the block in run 17 was
+0.547 of 60% of the LEF's DC limit, on the top's Metal1 VSS rail under the
+core clock trunk's split buffers at W/2 (y = 260.82 um), judged on the
+project's line model of the rails. In the partition the worst was 0.281, on
+a Metal1 VDD rail. Off the rails the worst was 0.303, the TopVia1 stack at
+the south VSS tap at x = 734.82 um.
 The chip's own grid drop up to the taps comes on top of these figures.
 
 Routing, halos and keep-outs
@@ -289,10 +273,9 @@ The root stands just north of the line buffers, and two repeaters on the
 trunk row under the partitions lead east to the split, midway between the
 outer partitions' clock pins. The top's own tree hangs from a tap one row
 below the split. The tap is fed from the same net as the split buffers
-through delay cells (five ``sg13g2_dlygate4sd1_1`` in run 12, four of them
-and an ``sg13g2_buf_1`` in run 14) that
-balance the top's registers to the partitions' at the fast corner. In the
-table x is a buffer's centre and y the bottom of its row.
+through four ``sg13g2_dlygate4sd1_1`` delay cells (run 17) that balance the
+top's registers to the partitions' at the fast corner. In the table x is a
+buffer's centre and y the bottom of its row.
 
 .. list-table::
    :header-rows: 1
@@ -303,11 +286,11 @@ table x is a buffer's centre and y the bottom of its row.
      - y (um)
      - drives
    * - ``clock_trunk_root_buffer``
-     - 23.76
+     - 27.60
      - 162.54
      - the first repeater
    * - ``clock_trunk_repeat_1_buffer``, ``_2_buffer``
-     - 689.04, 1450.80
+     - 690.00, 1450.80
      - 260.82
      - the next repeater, then both splits and the tap's delay cells
    * - ``clock_trunk_split_west_buffer``, ``_east_buffer``
@@ -323,7 +306,7 @@ table x is a buffer's centre and y the bottom of its row.
      - 260.82
      - two partition buffers each
    * - ``clock_trunk_u_cam_n_buffer`` to ``_u_cam_w_buffer``
-     - 554.16, 1658.64, 2762.64, 3867.60
+     - 554.16, 1661.52, 2766.96, 3867.60
      - 260.82
      - the partitions' ``core_clk`` pins, at x = 554.40, 1658.88, 2763.36
        and 3867.84 on their south edges
@@ -331,42 +314,44 @@ table x is a buffer's centre and y the bottom of its row.
 The trunk's nets follow a rule of twice the default width and spacing on
 Metal2 to Metal5 (0.4 and 0.42 um). After the last routing round,
 flow/scripts/trunk_tapers.tcl gives each tapered piece at a pin that width
-where the spacing allows. In run 12 six pieces stay at the default width,
-none longer than 1.04 um: the entries into the four partitions' pins, one
-at the port and one at the west split buffer's input.
+where the spacing allows. In run 17 eleven pieces stay at the default
+width, none longer than 1.04 um: the entries into the four partitions' pins
+(that of ``u_cam_e`` in three pieces), two at the port, one at each input
+of the first repeater and the first delay cell, and 0.11 um of the west
+pair's net beside a VDD strap.
 
-The core clock reaches 15,777 clock pins across both levels, 15,721 of
+The core clock reaches 15,810 clock pins across both levels, 15,754 of
 them on the flops of the top and the partitions and 56 on the 18 macros.
 Its insertion at the flops from the ``core_clk`` pin, taken as the mean of
-early and late arrival at each pin, is as follows in run 14's flat timing
+early and late arrival at each pin, is as follows in run 17's flat timing
 of the func mode.
 
 =================  ==========  ==========  ==========  ==========
 corner             least (ns)  mean (ns)   most (ns)   skew (ns)
 =================  ==========  ==========  ==========  ==========
-slow_1p08V_125C    2.503       2.638       2.833       0.330
-typ_1p20V_25C      1.686       1.766       1.868       0.182
-fast_1p32V_m40C    1.210       1.256       1.327       0.117
+slow_1p08V_125C    2.392       2.496       2.715       0.323
+typ_1p20V_25C      1.584       1.651       1.775       0.191
+fast_1p32V_m40C    1.121       1.167       1.231       0.110
 =================  ==========  ==========  ==========  ==========
 
 The figures are taken over the flop clock pins of
 build/flat_timing/func/<corner>/clock_pins.tsv, and the most agrees with
 build/flat_timing/flat_timing.txt. The banks' clock pins in the partitions
 are fed from higher up the tree, so by design they arrive ahead of the
-flops (from 2.174 ns slow and 1.081 ns fast). Over all pins,
-flat_timing.txt therefore gives a least of 2.174, 1.483 and 1.081 ns and a
-skew of 0.660, 0.385 and 0.246 ns at the slow, typical and fast corners.
+flops (from 2.130 ns slow and 1.017 ns fast). Over all pins,
+flat_timing.txt therefore gives a least of 2.130, 1.422 and 1.017 ns and a
+skew of 0.585, 0.353 and 0.215 ns at the slow, typical and fast corners.
 For balancing, the chip should treat the ``core_clk`` pin as a sink with
-the flops' mean insertion (2.638 ns slow, 1.256 ns fast).
+the flops' mean insertion (2.496 ns slow, 1.167 ns fast).
 
 The port budgets below count from the mean clock arrival at the block's
 registers (constraints/ovf_top/ports.sdc). The flat timing takes that mean
 over both levels, as in the table. The block's own sign-off and the SDC of
 its views see the partitions as timing models and take the mean over the
-top's 2,965 flops, which the same files put at 2.764 ns slow and 1.284 ns
+top's 2,982 flops, which the same files put at 2.611 ns slow and 1.186 ns
 fast. The top's tree is balanced to the partitions at the fast corner, where
-the top's flops come 0.04 ns after the partitions'. At the slow corner they
-come 0.16 ns after them (2.764 against 2.608 ns). A chip register balanced
+the top's flops come 0.02 ns after the partitions'. At the slow corner they
+come 0.14 ns after them (2.611 against 2.469 ns). A chip register balanced
 to the mean insertion therefore sees the budgets as written, to within
 those differences.
 
@@ -441,9 +426,13 @@ have no budget, since they may change at any time.
 Resets
 ------
 
-Every reset is active low, asserted asynchronously and released through a
-two-flop synchronizer (rtl/ovf_rst_sync.sv) in each domain that it resets.
-The chip may release them asynchronously to every clock.
+Every reset is active low, asserted asynchronously in its own domain and
+released through a two-flop synchronizer (rtl/ovf_rst_sync.sv) in each
+domain that it resets. In a partner domain of a crossing it clears the
+registers that send to its own domain at once, and the rest of that side in
+step with the partner's clock, two edges after the pin falls and until three
+edges after it rises (rtl/ovf_rst_step.sv). The chip may assert and release
+them asynchronously to every clock.
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +467,9 @@ cycles of ``tap_tck`` at 40 ns. A slower TAP clock lengthens the minimum to
 4 of its cycles. The testbench applies exactly 160 ns to each reset alone
 in mid-traffic (``+test=resets``) and places camera resets of that length
 in each of 12 core cycles after a marker handshake (``+test=sweep``). The
-netlist BIST holds every reset for 160 ns (tests/bist). A copy of a reset
-asserts at once in every partner domain even when that domain's clock is
-stopped, and only its release waits for the clock.
+netlist BIST holds every reset for 160 ns (tests/bist). A reset that comes
+while a partner clock is stopped is kept and applied to that side at the
+clock's first two edges.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and each reset pin
 reaches its registers directly, so every reset must be held high while the
@@ -495,10 +484,8 @@ Scan
 Every flop of the core, camera and APB domains is a mux-D scan flop, and
 the TAP's flops are on no chain. There are 29 chains, each in one clock
 domain, which the top brings to ``scan_in[k]`` and ``scan_out[k]``. No
-chain is inverted. The lengths were traced on the final netlists of release 2.1's release
-run, run 16 (``make scan-shift-top`` with the ECO's netlist,
-build/eco/tests/scan/top/chains.rpt). The ECO's ten registers went into
-chain 24 (four) and chain 26 (six).
+chain is inverted. The lengths were traced on run 17's final netlists
+(``make scan-shift-top``, build/tests/scan/top/chains.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +498,7 @@ chain 24 (four) and chain 26 (six).
    * - 0 to 5
      - ``u_cam_n``
      - 0 to 4 ``core_clk``, 5 ``cam_n_clk``
-     - 637, 638, 638, 638, 638, 287
+     - 638, 639, 638, 639, 639, 290
    * - 6 to 11
      - ``u_cam_e``
      - 6 to 10 ``core_clk``, 11 ``cam_e_clk``
@@ -527,16 +514,16 @@ chain 24 (four) and chain 26 (six).
    * - 24 to 27
      - top
      - ``core_clk``
-     - 745, 741, 747, 742 (release 2.0: 741, 741, 741, 742)
+     - 745, 746, 745, 746
    * - 28
      - top
      - ``apb_pclk``
-     - 92
+     - 96
 
-The chains hold 16,971 flops. Shift runs at 25 MHz (40 ns on every clock)
+The chains hold 17,010 flops. Shift runs at 25 MHz (40 ns on every clock)
 with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses the reset
 synchronizers and opens the clock gates, and ``scan_en`` selects the scan
-input of every flop. A load of the longest chain takes 747 cycles, 29.9 us.
+input of every flop. A load of the longest chain takes 746 cycles, 29.8 us.
 For the capture, ``scan_en`` falls with the clocks stopped, and the tester
 pulses ``core_clk``, then each camera clock in turn, then ``apb_pclk``, one
 pulse each and at least 40 ns apart, with ``tap_tck`` still and every reset
@@ -545,11 +532,14 @@ reset synchronizers bypassed. The ``capture`` constraints time every clock at
 40 ns, and a path between two clocks keeps the one-core-period bound that
 every crossing has, since no pulse both launches and captures it. The
 patterns must be generated for this order of pulses.
-The shift simulation on run 16's final netlists drove every
+The shift simulation on run 17's final netlists drove every
 clock, ``tap_tck`` included, from one 40 ns clock in phase, with
 ``tap_tms`` at 1, and changed ``scan_in`` and read ``scan_out`` at the
-falling edge. It passed (``SCAN PASS: 29 chains of 92 to 747 flops,
-28211 bits out as shifted in over 1558 cycles, none unknown``). In
+falling edge. It shifts zeros through every chain before the stream,
+because the APB crossing's held request and the register response have no
+reset and are unknown until loaded, so the first unload after power-up can
+carry unknowns. It passed (``SCAN PASS: 29 chains of 96 to 746 flops,
+28114 bits out as shifted in over 1556 cycles, none unknown``). In
 functional use both pins are held at 0.
 
 TAP
@@ -589,11 +579,11 @@ tester can follow, is:
 2. Go to Run-Test/Idle, load ``BIST_CTRL`` (IR 1000) and shift DR 01
    (START).
 3. Load ``BIST_STATUS`` (IR 1001) and capture it every few microseconds.
-   A run takes about 90 us (specification), and run 14's netlist
+   A run takes about 90 us (specification), and run 17's netlist
    simulation saw ``DONE`` first at its capture 96.4 us after START, the
    captures being 5 us apart.
 4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0. A TAP
-   reset clears the result, so read it before any.
+   or core reset clears the result, so read it before any.
 
 ``FAIL`` bit 4p + b is bank b of partition p, and bits 16 and 17 are the
 line buffers.
@@ -607,7 +597,7 @@ u_cam_s    8           9           10          11
 u_cam_w    12          13          14          15
 =========  ==========  ==========  ==========  ==========
 
-On run 14's final netlist the BIST read ``FAIL`` 0x00000, and with a
+On run 17's final netlist the BIST read ``FAIL`` 0x00000, and with a
 cell stuck at 1 planted in ``u_cam_s`` bank o0 (address 165, bit 13) it
 read 0x00400 (bit 10). During a run the ``BIST`` bit of the ``STATUS``
 register is 1.
@@ -619,7 +609,7 @@ Views and constraints
 ``make views`` writes the views of both levels into
 ``build/views/ovf_top/`` and ``build/views/ovf_cam/`` from the files that
 the sign-off runs read, and lists them with their SHA-256 in
-``build/views/MANIFEST.txt`` (44 files in run 14). The corners are
+``build/views/MANIFEST.txt`` (44 files in run 17). The corners are
 slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
 The line buffer's fast Liberty is the kit's at -55 °C, since the kit has
 none at -40 °C.
@@ -712,12 +702,12 @@ kit's spacing.
 
 The densities below are from the kit's density deck as sign-off ran it
 (``density = true``), before fill on the release 1.0 layout and after fill
-on run 14's (density.log in build/signoff/full_cam/drc and
+on run 17's (density.log in build/signoff/full_cam/drc and
 build/signoff/full_top/drc). The global rules are 35% to 55% on Activ, at
 least 15% on GatPoly, 35% to 60% on Metal1 to Metal5 and 25% to 70% on
 TopMetal1 and TopMetal2. Any 800 um window must hold 25% to 65% of Activ
 and 25% to 75% of each of Metal1 to Metal5. Before fill the deck reported
-the windows below 25% (least shown). After fill, in run 14, it reported
+the windows below 25% (least shown). After fill, in run 17, it reported
 none on either level.
 
 .. list-table:: Density in percent, global (least window below 25%), from the kit's density deck
@@ -732,38 +722,38 @@ none on either level.
    * - Activ
      - 30.13
      - 28.94
-     - 41.27
-     - 40.99
+     - 41.26
+     - 40.98
    * - GatPoly
      - 19.13
      - 18.88
-     - 26.11
-     - 25.75
+     - 26.05
+     - 25.69
    * - Metal1
      - 24.73 (21.89)
      - 23.41 (19.22)
-     - 39.68
-     - 39.12
+     - 39.65
+     - 39.10
    * - Metal2
      - 14.66 (9.66)
      - 13.01 (4.58)
-     - 42.43
-     - 41.55
+     - 42.49
+     - 41.56
    * - Metal3
      - 18.47 (13.51)
      - 16.80 (6.97)
-     - 42.23
-     - 41.05
+     - 42.14
+     - 40.87
    * - Metal4
      - 16.27 (9.23)
      - 14.25 (3.23)
-     - 47.61
-     - 46.79
+     - 47.17
+     - 46.37
    * - Metal5
      - 15.40 (13.09)
      - 14.22 (8.35)
      - 49.00
-     - 46.35
+     - 46.23
    * - TopMetal1
      - 9.92
      - 11.03
@@ -778,14 +768,16 @@ none on either level.
 Sign-off's extraction does not see the fill, so the signed-off timing,
 power and drop are those of the layout without it. ``make fill-bound``
 times each level once with every fill shape as grounded metal, an upper
-bound on its capacitance. In run 14 the worst setup slack at the slow
-corner falls from 0.901 to 0.674 ns in the partition and from 0.325 to
-0.112 ns at the top. The top's worst path is the register-file read path
-(``u_regs.u_regs_core.resp_data[7]``). Hold at the fast corner gets no
-worse, going from 0.115 to 0.119 ns in the partition and from 0.089 to
-0.091 ns at the top (doc/plan.rst, Fill). The views carry the timing
-without fill, so the chip's own timing should keep 0.21 ns of setup margin
-on the block's register-file read path.
+bound on its capacitance. In run 17 the worst setup slack at the slow
+corner falls from 0.781 to 0.555 ns in the partition and from 0.189 to
+-0.144 ns at the top, so the bound fails at the top. The top's worst path
+with the fill is the register-file read path from
+``u_regs.u_regs_core.op_addr`` to ``resp_data[13]``, which loses 0.370 ns
+of its 0.226 ns. Hold at the fast corner gets no worse, going from 0.109 to
+0.112 ns in the partition and from 0.071 to 0.095 ns at the top
+(doc/plan.rst, Fill). The views carry the timing without fill. Real fill
+adds less than the grounded bound, so the top may still meet setup with
+it, but this has not been shown.
 
 Antenna
 -------
@@ -796,11 +788,11 @@ input of ``u_cam_w`` read a ratio of 335 against 200 in run 06. A diode
 (``sg13g2_antennanp``) now stands beside each of the 716 inputs of the four
 partitions other than ``core_clk``, on the pin's net
 (flow/scripts/partition_diodes.tcl).
-In run 14's layout the router added 101 more diodes and some jumpers, and
+In run 17's layout the router added 126 more diodes and some jumpers, and
 the signed-off top has no antenna violation.
 
-The top's ports have no diode of their own, except 21 inputs where the
-router put one (``hgt_strip[0:1]``, ten ``hgt_data`` bits and nine
+The top's ports have no diode of their own, except 22 inputs where the
+router put one (``hgt_strip[0:1]``, eight ``hgt_data`` bits and twelve
 ``scan_in`` bits). The camera
 clock ports lead straight to the partitions' ``cam_clk`` pins and share
 their diodes. The LEF
@@ -814,30 +806,35 @@ Not signed off or not checked
 
 * Sign-off's extraction does not see the metal fill, so timing, drop and
   current density were signed off without it. Its effect on timing is
-  bounded once with the fill grounded (see Fill); drop and current density
-  are not bounded, though fill carries no current.
+  bounded once with the fill grounded (see Fill). At the top that bound
+  ends at -0.144 ns of setup on the register-file read path, so the top's
+  setup with its fill is not shown. Drop and current density are not
+  bounded, though fill carries no current.
 * The kit's extra DRC rules are left out of the sign-off, as its release
-  bars leave them out at this size. Run alone on the filled GDS of the
-  release layouts (run 13, whose layouts run 14 keeps), they found nothing
-  at either level, the latch-up rules LU.c and LU.c1 included (2,077 s for
-  the partition, 3,262 s for the top). The top's run reads each
-  partition as a black box, which its own run covers.
+  bars leave them out at this size. Run alone on run 17's filled GDS of
+  the partition, they found nothing, the latch-up rules LU.c and LU.c1
+  included (1,046 s). The top's figure is release 2.0's: on the filled GDS
+  of run 13's layouts they found nothing at the top, LU.c and LU.c1
+  included (3,262 s). On run 17's top only the part of the rules that holds
+  LU.c and LU.c1 was completed, and it found nothing. The top's run reads
+  each partition as a black box, which the partition's own run covers.
 * The drop solver joins each cell's supply pin to the grid under it by
   links of 1 mOhm, which bridge the Metal1 rails along rows of abutted
   cells. Its drop figures therefore leave out the rails' own drop between
-  their via stacks, at most 1.15 mV (the partition's VDD) at 1.25 times
-  the workload on the project's line model of the rails, and the project
-  judges Metal1 current density on that model rather than on the solver's
-  rail currents (checks/README.rst).
+  their via stacks, at most 0.85 mV in run 17 (the partition's VDD) at 1.25
+  times the workload on the project's line model of the rails, and the
+  project judges Metal1 current density on that model rather than on the
+  solver's rail currents (checks/README.rst).
 * The block was never checked in a chip, for DRC at its edges, antenna on
   the chip's wires or drop through the chip's grid.
-* Flat hold at the fast corner is +0.061 ns. In run 07 the four partition
-  clock pins arrived within 8 ps of each other, although the trunk's
-  branches were not of equal length. Nor are they in run 12, where the
-  nets of the trunk's west half, from the split to the buffers of
-  ``u_cam_n`` and ``u_cam_e``, are 2,679 um long and those of its east
-  half 2,623 um. In run 14 the mean arrivals at the four partitions'
-  flops lie within 22 ps of each other at the slow and the fast corner.
+* Flat hold at the fast corner is +0.053 ns in run 17. In run 07 the four
+  partition clock pins arrived within 8 ps of each other, although the
+  trunk's branches were not of equal length. Nor are they in run 17, where
+  the nets of the trunk's west half, from the split to the buffers of
+  ``u_cam_n`` and ``u_cam_e``, are 2,496 um long and those of its east
+  half 2,602 um. In run 17 the mean arrivals at the four partitions' flops
+  lie within 38 ps of each other at the slow corner and 26 ps at the fast
+  corner.
 * Insertion delays are given for the core clock only.
 * Capture is timed, but the scan check simulates shift alone with the TAP
   in Test-Logic-Reset, and no capture pattern was simulated.

@@ -900,7 +900,7 @@ Release 2.2
 
 Release 2.2 has release 2.1's function with the reset rules above. Both
 levels are laid out again from the RTL folder, on release 2.0's floorplans,
-and signed off as release 2.0 was (``make release``). The IDCODE stays
+and built and checked as release 2.0 was (``make release``). The IDCODE stays
 0x10F50001. The testbench patch of release 2.1 is tests/bench/floor.patch,
 which make applies to a copy of the locked testbench for both levels'
 sign-off. Release 2.1's ECO, below, is not part of the build. Its make

@@ -114,3 +114,40 @@ hold cells                713          663
 global-route overflow     16 tracks    12 tracks
 router violations         0            0
 ========================  ===========  ===========
+
+Recording run
+-------------
+
+``make signoff RECORD=1 SIGNOFF_JOBS=8`` on the layouts of commit f16c79d,
+in the working tree, wrote the record (commit a859fe1) and passed every
+step:
+
+========================================  =========================  =========================
+check                                     partition                  top
+========================================  =========================  =========================
+``signoff run --record``                  SIGNOFF PASS, 29 checks,   SIGNOFF PASS, 30 checks,
+                                          921 s                      2,538 s
+setup (slow) / hold (fast)                +0.781 / +0.109 ns         +0.189 / +0.071 ns
+power at the workload                     31.3 mW                    156.7 mW for the die
+static drop VDD / VSS                     0.113% / 0.037%            0.383% / 0.536%
+coverage, lines / branches                100% / 99.16%              98.79% / 98.35%
+mutants caught, all / control             27 of 30 / 19 of 20        27 of 30 / 16 of 20
+flat timing                                                          +0.169 / +0.053 ns
+insertion and skew (flat)                                            2.715 ns and 0.585 ns
+Liberty against flat                                                 0.244 ns setup, 0.054 ns hold
+current density (line model)              0.281 of the limit         0.547 (a Metal1 VSS rail
+                                                                     under the trunk)
+summed drop at 1.25 times the workload                               7.449 mV VDD, 8.592 mV VSS
+scan shift                                6 chains, 290 to 639       29 chains, 96 to 746 flops
+                                          flops
+========================================  =========================  =========================
+
+The four-state reset check, the netlist BIST with its planted fault, trunk
+width, utilization and channel width passed too. The partition's new
+mutant survivor, the first stage of ``u_cross_cam_reset`` stuck at 1, is
+killed by the synchronizers' own test (tests/rdc/README.rst); the top's
+survivor that takes the BIST quiesce out of the camera crossing's reset is
+not killed by any test.
+
+The kit's extra DRC rules ran on the filled GDS of the partition with no
+marker in 1,046 s.
