@@ -151,3 +151,22 @@ not killed by any test.
 
 The kit's extra DRC rules ran on the filled GDS of the partition with no
 marker in 1,046 s.
+On the top's filled GDS the extra rules ran beside the recording and
+release sign-off runs; five of the deck's KLayout processes were killed
+for want of memory, and the run was stopped with no verdict. Only the part
+that holds the latch-up rules LU.c and LU.c1 finished, with no marker.
+
+The views (44 files), the grid report and the fill bound ran on the same
+layouts. The fill bound passes in the partition (setup +0.781 to +0.555 ns
+with every fill shape grounded, hold +0.109 to +0.112 ns) and fails at the
+top (setup +0.189 to -0.144 ns, hold +0.071 to +0.095 ns)::
+
+    Worst slack: 0.1887 ns without fill, -0.1440 ns with grounded fill (-0.3326 ns)
+
+The worst path with the fill is the register file's read path from
+``u_regs.u_regs_core.op_addr[6]`` to ``resp_data[13]`` (+0.226 ns without
+fill, 0.370 ns lost), where a repair buffer ``sg13g2_buf_1`` drives 222 fF
+with a 1.40 ns slew. Release 2.1's top kept +0.175 ns. That read path was
+rebuilt by the change, since the response lost its reset, and the routed
+repair's allowance for fill (``-fill_share 0.012``) did not cover it. It
+is the open item of release 2.2.
