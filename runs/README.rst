@@ -298,3 +298,21 @@ lines, the cause and what followed.
      - 12
      - 0
      - 413,703 (26,088 cells, fill and decap aside)
+   * - `18 release run of release 2.2 <18_release_2_2.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.781
+     - 0
+     - +0.109 (fast)
+     - 16
+     - 0
+     - 423,156 (24,341 cells, fill and decap aside)
+   * - `18 release run of release 2.2 <18_release_2_2.rst>`_
+     - ovf_top
+     - release sign-off; fill bound fails
+     - +0.189
+     - 0
+     - +0.071 (fast)
+     - 12
+     - 0
+     - 413,703 (26,088 cells, fill and decap aside)
