@@ -59,3 +59,10 @@ passed as well. The kit's extra DRC rules were not run in this run; run
     FILL_BOUND PASS: with grounded fill, setup slack 0.5552 ns at the slow corner and hold slack 0.1116 ns at the fast corner
     FILL_BOUND FAIL: setup slack with grounded fill is -0.1440 ns
     release rc=2 in 4037 s
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 1c0c776 with an empty HOME passed
+all 19 steps of ``make ci MUTANTS=1`` in 614 s, the reset-crossing tests
+and their faults among them, with no other run on the machine.
