@@ -6,13 +6,15 @@
 RDC        = $(BUILD)/rdc
 RDC_DIR    = tests/rdc
 RDC_RTL   ?= rtl
-RDC_TESTS ?= tap_reset apb_reset core_reset cam_ingest cam_window tap_late apb_late core_late
+RDC_TESTS ?= tap_reset apb_reset core_reset cam_ingest cam_window tap_late apb_late core_late \
+  core_late_live
 RDC_FAULTS ?= rdc_step_async rdc_regs_core_link rdc_regs_apb_link rdc_ingest_bank_reset rdc_window_cross_reset \
-  rdc_tap_two_stages rdc_req_two_stages
+  rdc_tap_two_stages rdc_req_two_stages rdc_ack_two_stages
 RDC_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
-# Per test: testbench, file list, file and registers whose clear is delayed,
-# and the delay, 0.4 of the period of the clock that samples them
+# Per test: testbench, file list, file and registers whose clear is delayed
+# (or instance inputs whose net is), and the delay, 0.4 of the period of the
+# clock that samples them
 RDC_TB_tap_reset     = rdc_tap_tb
 RDC_LIST_tap_reset   = ovf_top.f
 RDC_FILE_tap_reset   = ovf_test.sv
@@ -71,12 +73,24 @@ RDC_REGS_core_late   = held
 RDC_DELAY_core_late  = 20
 RDC_ARGS_core_late   = +reset=core
 
+# As core_late, and core_live's synchronizer also takes the falling reset one
+# edge late, so that it no longer ends the access at the edge where a cleared
+# acknowledge would. Both inputs lag by one APB period, the partner reset of
+# u_apb_link_reset (the clear of its held) and the d of u_core_live (its
+# first stage).
+RDC_TB_core_late_live    = rdc_regs_tb
+RDC_LIST_core_late_live  = ovf_top.f
+RDC_FILE_core_late_live  = ovf_top_regs.sv
+RDC_PORTS_core_late_live = u_apb_link_reset.partner_rst_n u_core_live.d
+RDC_DELAY_core_late_live = 20
+RDC_ARGS_core_late_live  = +reset=core
+
 # $(call rdc_run,TEST,RTL,DIR): the skewed copy and one run into DIR/sim.log,
 # leaving the verdict in $$verdict and the status in $$status. The file list's
 # names are taken from RTL, so that a folder of another release brings its own.
 rdc_run = rm -rf $(3); mkdir -p $(3); status=0; verdict=; \
   if python3 $(RDC_DIR)/skew_reset.py $(2)/$(RDC_FILE_$(1)) $(3)/$(RDC_FILE_$(1)) \
-      $(addprefix --register ,$(RDC_REGS_$(1))) --delay $(RDC_DELAY_$(1)) > $(3)/skew.log 2>&1; then \
+      $(addprefix --register ,$(RDC_REGS_$(1))) $(addprefix --port ,$(RDC_PORTS_$(1))) --delay $(RDC_DELAY_$(1)) > $(3)/skew.log 2>&1; then \
     sources=; \
     for file in $$(sed -e 's://.*$$::' $(2)/$(RDC_LIST_$(1))); do \
       file=$$(basename $$file); \

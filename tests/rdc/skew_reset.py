@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy an RTL file with the asynchronous clear of some registers delayed"""
+"""Copy an RTL file with the asynchronous clear of some registers, or the
+nets on some instance ports, delayed"""
 
 import argparse
 import re
@@ -78,16 +79,78 @@ def drop_assignments(block, code_block, names):
     return "".join(pieces), count
 
 
+def find_instance(code, name):
+    """Offsets of the statement that instantiates name and of its port list."""
+    heads = list(re.finditer(r"(?:\b\w+|\))\s+" + re.escape(name) + r"\s*\(", code))
+    if len(heads) != 1:
+        return None
+    head = heads[0]
+    depth = 0
+    for position in range(head.end() - 1, len(code)):
+        if code[position] == "(":
+            depth += 1
+        elif code[position] == ")":
+            depth -= 1
+            if depth == 0:
+                break
+    else:
+        fail(f"unbalanced parentheses in {name}")
+    before = list(re.finditer(r";|\bbegin\b|\bend\w*\b", code[:head.start()]))
+    statement = before[-1].end() if before else 0
+    statement += len(code[statement:]) - len(code[statement:].lstrip())
+    return statement, head.end(), position
+
+
+def delay_ports(text, code, ports, delay, source):
+    """Each INSTANCE.PORT connected to NET reads NET_late, a copy of NET
+    delayed by delay, declared before the first such instance."""
+    edits = []
+    first_line = {}
+    for port in ports:
+        instance, _, pin = port.partition(".")
+        if not instance or not pin:
+            fail(f"{port} is not INSTANCE.PORT")
+        found = find_instance(code, instance)
+        if not found:
+            fail(f"{source} does not instantiate {instance} exactly once")
+        statement, start, end = found
+        connections = list(re.finditer(r"\.\s*" + re.escape(pin) + r"\s*\(\s*([^()]*?)\s*\)",
+                                       code[start:end]))
+        if len(connections) != 1 or not re.fullmatch(r"\w+", connections[0].group(1)):
+            fail(f"{pin} of {instance} is not connected to one net by name")
+        connection = connections[0]
+        net = connection.group(1)
+        late = net + "_late"
+        if net not in first_line and re.search(r"\b" + re.escape(late) + r"\b", code):
+            fail(f"{late} already exists in {source}")
+        edits.append((start + connection.start(1), start + connection.end(1), late))
+        line = text.rfind("\n", 0, statement) + 1
+        first_line[net] = min(first_line.get(net, line), line)
+        print(f"skew_reset: {pin} of {instance} reads {late}, {delay:g} ns after {net}")
+
+    for net, line in first_line.items():
+        indent = re.match(r"[ \t]*", text[line:]).group(0)
+        late = net + "_late"
+        edits.append((line, line, f"{indent}logic {late};\n{indent}assign #{delay:g} {late} = {net};\n\n"))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("output")
-    parser.add_argument("--register", action="append", required=True,
+    parser.add_argument("--register", action="append", default=[],
                         help="register whose clear is delayed, repeatable")
+    parser.add_argument("--port", action="append", default=[],
+                        help="INSTANCE.PORT of an input whose net is delayed, repeatable")
     parser.add_argument("--delay", type=float, required=True, help="delay in ns")
     args = parser.parse_args()
     if args.delay <= 0:
         fail("the delay must be positive")
+    if not args.register and not args.port:
+        fail("no register or port to delay")
 
     with open(args.source) as handle:
         text = handle.read()
@@ -139,6 +202,8 @@ def main():
 
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
+    if args.port:
+        text = delay_ports(text, strip_comments(text), args.port, args.delay, args.source)
     with open(args.source) as handle:
         if handle.read() == text:
             fail(f"nothing changed in {args.source}")
