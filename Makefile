@@ -770,7 +770,7 @@ EXTRA_PATIENCE ?= 8
 SIGNOFF_EXTRA = $(BUILD)/signoff_cfg
 
 .PHONY: drc-extra-cam drc-extra-top
-drc-extra-cam drc-extra-top: drc-extra-%:
+drc-extra-cam drc-extra-top: drc-extra-%: $(BUILD)/ovf_%/stamps/gds.stamp $(BENCH_STAMP)
 	@set -e; name=ovf_$*; mkdir -p $(SIGNOFF_EXTRA); \
 	grep -q '^extra_rules = false' signoff/$$name.toml \
 	  || { echo "$@: signoff/$$name.toml has no line 'extra_rules = false'"; exit 1; }; \
