@@ -16,19 +16,19 @@ ovf_cam,timed_endpoints,43778
 ovf_cam,wire_length_um,1.24226e+06
 ovf_top,bench_fused_mpixel_per_s,102.407
 ovf_top,bench_latency_max_cycles,332
-ovf_top,cell_area_um2,413703
+ovf_top,cell_area_um2,414150
 ovf_top,core_area_um2,9.55425e+06
 ovf_top,die_area_um2,9.79881e+06
 ovf_top,excepted_endpoints,13516
 ovf_top,exceptions,18
-ovf_top,hold_slack_ns,0.070775
+ovf_top,hold_slack_ns,0.070616
 ovf_top,max_delays_ns,48.68
 ovf_top,period_ns,8.68
-ovf_top,power_mw,156.731
-ovf_top,setup_slack_ns,0.188677
+ovf_top,power_mw,156.757
+ovf_top,setup_slack_ns,0.418362
 ovf_top,synth_cells,21293
 ovf_top,timed_endpoints,41158
-ovf_top,wire_length_um,1.84205e+06
+ovf_top,wire_length_um,1.84151e+06
 ovf_top_eco,bench_fused_mpixel_per_s,102.407
 ovf_top_eco,bench_latency_max_cycles,332
 ovf_top_eco,cell_area_um2,417597
