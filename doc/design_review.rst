@@ -380,7 +380,7 @@ plusargs (tb/README.rst describes them).
      - A core reset during an APB access clears the APB side's acknowledge detectors asynchronously, and an APB edge between the clears ends the access with ``pready``, no PSLVERR and the read data of a core side being reset.
      - serious
      - The APB side takes the core reset in step, the acknowledge synchronizer has a third stage, and the response has no reset. An access then ends with the core's answer or with PSLVERR and data 0.
-     - ``make test-rdc`` (``core_reset``, ``core_late``) and its fault ``rdc_regs_apb_link``. No test shows the acknowledge's third stage (tests/rdc/README.rst, Limits).
+     - ``make test-rdc`` (``core_reset``, ``core_late``, ``core_late_live``) and its faults ``rdc_regs_apb_link`` and ``rdc_ack_two_stages``. The third stage is shown where the in-step reset and ``core_live`` both resolve one edge late (tests/rdc/README.rst, Limits).
    * - D4
      - A camera reset alone clears the banks' write address and data asynchronously to ``cam_X_clk``. Reaching the pins 0.38 to 0.74 ns after an edge that writes, it keeps A_MEN at 1 but moves address and data inside their hold time, and the bank writes 0 to word 0, a row of the current window.
      - serious

@@ -12,26 +12,29 @@ document, and their behaviour in the Jonquil-OVF specification.
 This document describes release 2.2. For the chip it is release 2.1 on new
 layouts: the ports, the pins and their order, the outline, the placement of
 the partitions and the supply grid are those of releases 2.0 and 2.1, as
-run 17's DEFs confirm. Both levels were laid out again from the RTL, so
+run 19's DEFs confirm. Both levels were laid out again from the RTL, so
 the cells, the routes and the clock trees of the top and the partitions
 are new. The register ``W_FLOOR`` at offset 0x018 (Jonquil-OVF
 interface, Registers) is the same as in release 2.1, and the IDCODE stays
 0x10F50001, version 1. The RTL changes how each reset meets the
 clock-domain crossings (Resets below).
 
-Every figure comes from release 2.2's layouts, those of run 17 (runs/17_reset_crossings.rst, commit f16c79d), from their
-sign-off and from the project's own checks on them, unless it names
-another run. The release run, run 18, builds the same layouts again from a
-clean checkout. Positions are in um from the block's lower-left corner, and
-pin positions are the centres of the pin shapes in run 17's DEF. The LEF of
-the views (``build/views/ovf_top/ovf_top.lef``) is the exact reference for
-every pin and obstruction.
+Every figure comes from release 2.2's layouts, those of run 19
+(runs/19_fill_share.rst, commit c90677d), from their sign-off and from the
+project's own checks on them, unless it names another run. In run 19 the
+partition's layout is that of run 17 (runs/17_reset_crossings.rst), byte
+for byte, so a figure of the partition alone names run 17. The release run
+builds the same layouts again from a clean checkout. Positions are in um
+from the block's lower-left corner, and pin positions are the centres of the
+pin shapes in run 19's DEF. The LEF of the views
+(``build/views/ovf_top/ovf_top.lef``) is the exact reference for every pin
+and obstruction.
 
 Outline and placement
 ---------------------
 
 The outline is 4423.68 x 2215.08 um (9,798,805 um2, ``die_area_um2`` of
-run 17's sign-off), with the origin of the LEF and GDS at its lower-left
+run 19's sign-off), with the origin of the LEF and GDS at its lower-left
 corner. The block was built and signed off in R0 (N), with the partitions
 to the north, and no other orientation was checked, so it must be placed in
 R0.
@@ -175,14 +178,15 @@ VSS, 15 um high, broken only around the VDD taps. Chip TopMetal2 of the
 other rail that runs along either edge must therefore keep 5 um from it
 (TM2.bR, for wires over 5 um wide on a run of more than 50 um).
 
-With those ideal sources, the top's sign-off in run 17 measured a static
-drop of 4.60 mV (0.38%) on VDD and 6.43 mV (0.54%) on VSS at 156.7 mW of
-workload power, and the partition's 1.36 mV (0.11%) on VDD. The partition's
-drop and the top's, summed and scaled to 1.25 times that power, came to
-7.4 mV on VDD and 8.6 mV on VSS against the specification's 24 mV (2%). At
-that power (195.9 mW) the taps carried the currents below
-(``make ir-em-report``, build/reports/ir_em/ovf_top.txt), numbered west to
-east, odd on the north edge and even on the south.
+With those ideal sources, the top's sign-off in run 19 measured a static
+drop of 4.60 mV (0.38%) on VDD and 6.43 mV (0.54%) on VSS at 156.8 mW of
+workload power, and the partition's in run 17 measured 1.36 mV (0.11%) on
+VDD. The partition's drop and the top's, summed and scaled to 1.25 times
+that power, came to 7.4 mV on VDD and 8.6 mV on VSS against the
+specification's 24 mV (2%). At that power (195.9 mW) the taps carried the
+currents below in run 17 (``make ir-em-report``,
+build/reports/ir_em/ovf_top.txt), numbered west to east, odd on the north
+edge and even on the south.
 
 ===== ===== ===== ===== ===== ===== ===== =========
 rail  1     2     3     4     5     6     total mA
@@ -191,12 +195,12 @@ VDD   28.9  24.6  28.6  30.3  27.5  23.3  163.2
 VSS   21.0  27.5  27.2  32.8  23.8  31.0  163.2
 ===== ===== ===== ===== ===== ===== ===== =========
 
-At that power the worst current density inside the block in run 17 was
-0.547 of 60% of the LEF's DC limit, on the top's Metal1 VSS rail under the
+At that power the worst current density inside the block in run 19 was
+0.546 of 60% of the LEF's DC limit, on the top's Metal1 VSS rail under the
 core clock trunk's split buffers at W/2 (y = 260.82 um), judged on the
-project's line model of the rails. In the partition the worst was 0.281, on
-a Metal1 VDD rail. Off the rails the worst was 0.303, the TopVia1 stack at
-the south VSS tap at x = 734.82 um.
+project's line model of the rails. In the partition the worst was 0.281 in
+run 17, on a Metal1 VDD rail. Off the rails the worst was 0.303 in run 19,
+the TopVia1 stack at the south VSS tap at x = 734.82 um.
 The chip's own grid drop up to the taps comes on top of these figures.
 
 Routing, halos and keep-outs
@@ -273,7 +277,7 @@ The root stands just north of the line buffers, and two repeaters on the
 trunk row under the partitions lead east to the split, midway between the
 outer partitions' clock pins. The top's own tree hangs from a tap one row
 below the split. The tap is fed from the same net as the split buffers
-through four ``sg13g2_dlygate4sd1_1`` delay cells (run 17) that balance the
+through four ``sg13g2_dlygate4sd1_1`` delay cells (run 19) that balance the
 top's registers to the partitions' at the fast corner. In the table x is a
 buffer's centre and y the bottom of its row.
 
@@ -314,7 +318,7 @@ buffer's centre and y the bottom of its row.
 The trunk's nets follow a rule of twice the default width and spacing on
 Metal2 to Metal5 (0.4 and 0.42 um). After the last routing round,
 flow/scripts/trunk_tapers.tcl gives each tapered piece at a pin that width
-where the spacing allows. In run 17 eleven pieces stay at the default
+where the spacing allows. In run 19 eleven pieces stay at the default
 width, none longer than 1.04 um: the entries into the four partitions' pins
 (that of ``u_cam_e`` in three pieces), two at the port, one at each input
 of the first repeater and the first delay cell, and 0.11 um of the west
@@ -323,26 +327,26 @@ pair's net beside a VDD strap.
 The core clock reaches 15,810 clock pins across both levels, 15,754 of
 them on the flops of the top and the partitions and 56 on the 18 macros.
 Its insertion at the flops from the ``core_clk`` pin, taken as the mean of
-early and late arrival at each pin, is as follows in run 17's flat timing
+early and late arrival at each pin, is as follows in run 19's flat timing
 of the func mode.
 
 =================  ==========  ==========  ==========  ==========
 corner             least (ns)  mean (ns)   most (ns)   skew (ns)
 =================  ==========  ==========  ==========  ==========
-slow_1p08V_125C    2.392       2.496       2.715       0.323
-typ_1p20V_25C      1.584       1.651       1.775       0.191
-fast_1p32V_m40C    1.121       1.167       1.231       0.110
+slow_1p08V_125C    2.393       2.496       2.714       0.321
+typ_1p20V_25C      1.585       1.651       1.774       0.189
+fast_1p32V_m40C    1.122       1.168       1.231       0.109
 =================  ==========  ==========  ==========  ==========
 
 The figures are taken over the flop clock pins of
 build/flat_timing/func/<corner>/clock_pins.tsv, and the most agrees with
 build/flat_timing/flat_timing.txt. The banks' clock pins in the partitions
 are fed from higher up the tree, so by design they arrive ahead of the
-flops (from 2.130 ns slow and 1.017 ns fast). Over all pins,
-flat_timing.txt therefore gives a least of 2.130, 1.422 and 1.017 ns and a
-skew of 0.585, 0.353 and 0.215 ns at the slow, typical and fast corners.
+flops (from 2.131 ns slow and 1.018 ns fast). Over all pins,
+flat_timing.txt therefore gives a least of 2.131, 1.422 and 1.018 ns and a
+skew of 0.583, 0.352 and 0.213 ns at the slow, typical and fast corners.
 For balancing, the chip should treat the ``core_clk`` pin as a sink with
-the flops' mean insertion (2.496 ns slow, 1.167 ns fast).
+the flops' mean insertion (2.496 ns slow, 1.168 ns fast).
 
 The port budgets below count from the mean clock arrival at the block's
 registers (constraints/ovf_top/ports.sdc). The flat timing takes that mean
@@ -351,7 +355,7 @@ its views see the partitions as timing models and take the mean over the
 top's 2,982 flops, which the same files put at 2.611 ns slow and 1.186 ns
 fast. The top's tree is balanced to the partitions at the fast corner, where
 the top's flops come 0.02 ns after the partitions'. At the slow corner they
-come 0.14 ns after them (2.611 against 2.469 ns). A chip register balanced
+come 0.14 ns after them (2.611 against 2.470 ns). A chip register balanced
 to the mean insertion therefore sees the budgets as written, to within
 those differences.
 
@@ -484,7 +488,7 @@ Scan
 Every flop of the core, camera and APB domains is a mux-D scan flop, and
 the TAP's flops are on no chain. There are 29 chains, each in one clock
 domain, which the top brings to ``scan_in[k]`` and ``scan_out[k]``. No
-chain is inverted. The lengths were traced on run 17's final netlists
+chain is inverted. The lengths were traced on run 19's final netlists
 (``make scan-shift-top``, build/tests/scan/top/chains.rpt).
 
 .. list-table::
@@ -532,7 +536,7 @@ reset synchronizers bypassed. The ``capture`` constraints time every clock at
 40 ns, and a path between two clocks keeps the one-core-period bound that
 every crossing has, since no pulse both launches and captures it. The
 patterns must be generated for this order of pulses.
-The shift simulation on run 17's final netlists drove every
+The shift simulation on run 19's final netlists drove every
 clock, ``tap_tck`` included, from one 40 ns clock in phase, with
 ``tap_tms`` at 1, and changed ``scan_in`` and read ``scan_out`` at the
 falling edge. It shifts zeros through every chain before the stream,
@@ -579,7 +583,7 @@ tester can follow, is:
 2. Go to Run-Test/Idle, load ``BIST_CTRL`` (IR 1000) and shift DR 01
    (START).
 3. Load ``BIST_STATUS`` (IR 1001) and capture it every few microseconds.
-   A run takes about 90 us (specification), and run 17's netlist
+   A run takes about 90 us (specification), and run 19's netlist
    simulation saw ``DONE`` first at its capture 96.4 us after START, the
    captures being 5 us apart.
 4. The run passes when ``DONE`` is 1, ``RUNNING`` 0 and ``FAIL`` 0. A TAP
@@ -597,7 +601,7 @@ u_cam_s    8           9           10          11
 u_cam_w    12          13          14          15
 =========  ==========  ==========  ==========  ==========
 
-On run 17's final netlist the BIST read ``FAIL`` 0x00000, and with a
+On run 19's final netlist the BIST read ``FAIL`` 0x00000, and with a
 cell stuck at 1 planted in ``u_cam_s`` bank o0 (address 165, bit 13) it
 read 0x00400 (bit 10). During a run the ``BIST`` bit of the ``STATUS``
 register is 1.
@@ -702,13 +706,13 @@ kit's spacing.
 
 The densities below are from the kit's density deck as sign-off ran it
 (``density = true``), before fill on the release 1.0 layout and after fill
-on run 17's (density.log in build/signoff/full_cam/drc and
-build/signoff/full_top/drc). The global rules are 35% to 55% on Activ, at
-least 15% on GatPoly, 35% to 60% on Metal1 to Metal5 and 25% to 70% on
-TopMetal1 and TopMetal2. Any 800 um window must hold 25% to 65% of Activ
-and 25% to 75% of each of Metal1 to Metal5. Before fill the deck reported
-the windows below 25% (least shown). After fill, in run 17, it reported
-none on either level.
+on the partition of run 17 and the top of run 19 (density.log in
+build/signoff/full_cam/drc and build/signoff/full_top/drc). The global
+rules are 35% to 55% on Activ, at least 15% on GatPoly, 35% to 60% on
+Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2. Any 800 um
+window must hold 25% to 65% of Activ and 25% to 75% of each of Metal1 to
+Metal5. Before fill the deck reported the windows below 25% (least shown).
+After fill it reported none on either level.
 
 .. list-table:: Density in percent, global (least window below 25%), from the kit's density deck
    :header-rows: 1
@@ -748,7 +752,7 @@ none on either level.
      - 16.27 (9.23)
      - 14.25 (3.23)
      - 47.17
-     - 46.37
+     - 46.38
    * - Metal5
      - 15.40 (13.09)
      - 14.22 (8.35)
@@ -768,16 +772,24 @@ none on either level.
 Sign-off's extraction does not see the fill, so the signed-off timing,
 power and drop are those of the layout without it. ``make fill-bound``
 times each level once with every fill shape as grounded metal, an upper
-bound on its capacitance. In run 17 the worst setup slack at the slow
-corner falls from 0.781 to 0.555 ns in the partition and from 0.189 to
--0.144 ns at the top, so the bound fails at the top. The top's worst path
-with the fill is the register-file read path from
-``u_regs.u_regs_core.op_addr`` to ``resp_data[13]``, which loses 0.370 ns
-of its 0.226 ns. Hold at the fast corner gets no worse, going from 0.109 to
-0.112 ns in the partition and from 0.071 to 0.095 ns at the top
-(doc/plan.rst, Fill). The views carry the timing without fill. Real fill
-adds less than the grounded bound, so the top may still meet setup with
-it, but this has not been shown.
+bound on its capacitance, and both levels meet it.
+
+============================  ==================  ============
+slack (ns)                    partition (run 17)  top (run 19)
+============================  ==================  ============
+setup (slow), without fill    +0.781              +0.418
+setup (slow), grounded fill   +0.555              +0.235
+hold (fast), without fill     +0.109              +0.071
+hold (fast), grounded fill    +0.112              +0.087
+============================  ==================  ============
+
+The top's worst path with the fill runs from
+``u_normal.normal_z_pipe[122]`` to ``u_weight.dot[55]`` and loses 0.232 ns
+of its 0.467 ns. The top holds its setup because its repair after routing
+keeps a share of each wire's capacitance for fill, enough for grounded fill
+on top of the slow corner's wire capacitance. Hold gets no worse on either
+level (doc/plan.rst, Fill). The views carry the timing without fill, and
+real fill adds less than the grounded bound.
 
 Antenna
 -------
@@ -788,7 +800,7 @@ input of ``u_cam_w`` read a ratio of 335 against 200 in run 06. A diode
 (``sg13g2_antennanp``) now stands beside each of the 716 inputs of the four
 partitions other than ``core_clk``, on the pin's net
 (flow/scripts/partition_diodes.tcl).
-In run 17's layout the router added 126 more diodes and some jumpers, and
+In run 19's layout the router added 127 more diodes and some jumpers, and
 the signed-off top has no antenna violation.
 
 The top's ports have no diode of their own, except 22 inputs where the
@@ -806,34 +818,36 @@ Not signed off or not checked
 
 * Sign-off's extraction does not see the metal fill, so timing, drop and
   current density were signed off without it. Its effect on timing is
-  bounded once with the fill grounded (see Fill). At the top that bound
-  ends at -0.144 ns of setup on the register-file read path, so the top's
-  setup with its fill is not shown. Drop and current density are not
-  bounded, though fill carries no current.
+  bounded once with the fill grounded, and both levels meet that bound
+  (see Fill). Drop and current density are not bounded, though fill
+  carries no current.
 * The kit's extra DRC rules are left out of the sign-off, as its release
   bars leave them out at this size. Run alone on run 17's filled GDS of
   the partition, they found nothing, the latch-up rules LU.c and LU.c1
   included (1,046 s). The top's figure is release 2.0's: on the filled GDS
   of run 13's layouts they found nothing at the top, LU.c and LU.c1
-  included (3,262 s). On run 17's top only the part of the rules that holds
-  LU.c and LU.c1 was completed, and it found nothing. The top's run reads
-  each partition as a black box, which the partition's own run covers.
+  included (3,262 s). Run alone on run 19's filled GDS of the top with
+  sign-off's default job count, two of the deck's KLayout processes ran out
+  of memory (11.7 and 17.7 GB resident), and the run was stopped after
+  1 h 57 min with no verdict. The parts that finished, LU.c and LU.c1
+  among them, found no marker. The top's run reads each partition as a
+  black box, which the partition's own run covers.
 * The drop solver joins each cell's supply pin to the grid under it by
   links of 1 mOhm, which bridge the Metal1 rails along rows of abutted
   cells. Its drop figures therefore leave out the rails' own drop between
-  their via stacks, at most 0.85 mV in run 17 (the partition's VDD) at 1.25
-  times the workload on the project's line model of the rails, and the
-  project judges Metal1 current density on that model rather than on the
-  solver's rail currents (checks/README.rst).
+  their via stacks, at most 0.85 mV (the partition's VDD in run 17, and
+  0.83 mV at the top in run 19) at 1.25 times the workload on the project's
+  line model of the rails, and the project judges Metal1 current density on
+  that model rather than on the solver's rail currents (checks/README.rst).
 * The block was never checked in a chip, for DRC at its edges, antenna on
   the chip's wires or drop through the chip's grid.
-* Flat hold at the fast corner is +0.053 ns in run 17. In run 07 the four
+* Flat hold at the fast corner is +0.053 ns in run 19. In run 07 the four
   partition clock pins arrived within 8 ps of each other, although the
-  trunk's branches were not of equal length. Nor are they in run 17, where
+  trunk's branches were not of equal length. Nor are they in run 19, where
   the nets of the trunk's west half, from the split to the buffers of
   ``u_cam_n`` and ``u_cam_e``, are 2,496 um long and those of its east
-  half 2,602 um. In run 17 the mean arrivals at the four partitions' flops
-  lie within 38 ps of each other at the slow corner and 26 ps at the fast
+  half 2,602 um. In run 19 the mean arrivals at the four partitions' flops
+  lie within 37 ps of each other at the slow corner and 26 ps at the fast
   corner.
 * Insertion delays are given for the core clock only.
 * Capture is timed, but the scan check simulates shift alone with the TAP
