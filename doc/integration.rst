@@ -24,7 +24,8 @@ Every figure comes from release 2.2's layouts, those of run 19
 project's own checks on them, unless it names another run. In run 19 the
 partition's layout is that of run 17 (runs/17_reset_crossings.rst), byte
 for byte, so a figure of the partition alone names run 17. The release run
-builds the same layouts again from a clean checkout. Positions are in um
+(run 20, runs/20_release_2_2.rst) builds the same layouts again from a
+clean checkout. Positions are in um
 from the block's lower-left corner, and pin positions are the centres of the
 pin shapes in run 19's DEF. The LEF of the views
 (``build/views/ovf_top/ovf_top.lef``) is the exact reference for every pin
@@ -183,15 +184,15 @@ drop of 4.60 mV (0.38%) on VDD and 6.43 mV (0.54%) on VSS at 156.8 mW of
 workload power, and the partition's in run 17 measured 1.36 mV (0.11%) on
 VDD. The partition's drop and the top's, summed and scaled to 1.25 times
 that power, came to 7.4 mV on VDD and 8.6 mV on VSS against the
-specification's 24 mV (2%). At that power (195.9 mW) the taps carried the
-currents below in run 17 (``make ir-em-report``,
+specification's 24 mV (2%). At that power (196.0 mW) the taps carried the
+currents below in the release run, run 20 (``make ir-em-report``,
 build/reports/ir_em/ovf_top.txt), numbered west to east, odd on the north
 edge and even on the south.
 
 ===== ===== ===== ===== ===== ===== ===== =========
 rail  1     2     3     4     5     6     total mA
 ===== ===== ===== ===== ===== ===== ===== =========
-VDD   28.9  24.6  28.6  30.3  27.5  23.3  163.2
+VDD   28.9  24.6  28.6  30.4  27.5  23.3  163.2
 VSS   21.0  27.5  27.2  32.8  23.8  31.0  163.2
 ===== ===== ===== ===== ===== ===== ===== =========
 
@@ -613,7 +614,7 @@ Views and constraints
 ``make views`` writes the views of both levels into
 ``build/views/ovf_top/`` and ``build/views/ovf_cam/`` from the files that
 the sign-off runs read, and lists them with their SHA-256 in
-``build/views/MANIFEST.txt`` (44 files in run 17). The corners are
+``build/views/MANIFEST.txt`` (44 files in run 20). The corners are
 slow_1p08V_125C (slow), typ_1p20V_25C (typ) and fast_1p32V_m40C (fast).
 The line buffer's fast Liberty is the kit's at -55 °C, since the kit has
 none at -40 °C.

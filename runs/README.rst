@@ -316,3 +316,30 @@ lines, the cause and what followed.
      - 12
      - 0
      - 413,703 (26,088 cells, fill and decap aside)
+   * - `19 the top's repair priced for grounded fill <19_fill_share.rst>`_
+     - ovf_top
+     - recording sign-off run
+     - +0.418
+     - 0
+     - +0.071 (fast)
+     - 12
+     - 0
+     - 414,150 (26,117 cells, fill and decap aside)
+   * - `20 release run of release 2.2 <20_release_2_2.rst>`_
+     - ovf_cam
+     - release sign-off
+     - +0.781
+     - 0
+     - +0.109 (fast)
+     - 16
+     - 0
+     - 423,156 (24,341 cells, fill and decap aside)
+   * - `20 release run of release 2.2 <20_release_2_2.rst>`_
+     - ovf_top
+     - release sign-off
+     - +0.418
+     - 0
+     - +0.071 (fast)
+     - 12
+     - 0
+     - 414,150 (26,117 cells, fill and decap aside)
