@@ -59,3 +59,11 @@ verdict.
     FILL_BOUND PASS: with grounded fill, setup slack 0.5552 ns at the slow corner and hold slack 0.1116 ns at the fast corner
     FILL_BOUND PASS: with grounded fill, setup slack 0.2351 ns at the slow corner and hold slack 0.0869 ns at the fast corner
     release: signed off, views, grid report and fill bound written in 4307 s
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit f448506 with an empty HOME passed
+all 19 steps of ``make ci MUTANTS=1`` in 663 s, the reset-crossing tests
+(nine tests, eight planted faults) among them, with no other run on the
+machine.
