@@ -153,7 +153,11 @@ with PSLVERR, reads 0 and writes nothing. At the rated clocks an access ends
 within 10 cycles of ``apb_pclk`` from its setup cycle, except a coefficient
 write that waits on a pending commit (see Commit) and an access that starts 1
 or 2 cycles after ``core_rst_n`` or ``apb_presetn`` rises. During a core reset
-every access ends with PSLVERR and reads 0, within 8 cycles. An access whose
+every access ends with PSLVERR and reads 0, within 8 cycles. An access that
+the core side has already answered when ``core_rst_n`` falls can instead
+complete normally with that answer, at one of the first three rising edges of
+``apb_pclk`` after the fall: a read then returns the value from before the
+reset, and a write was done before the reset cleared it. An access whose
 setup cycle ends at one of the last two rising edges of ``apb_pclk`` before
 ``core_rst_n`` rises may instead be held and complete normally after the
 release, within 16 cycles, as does one that starts 1 or 2 cycles after either
@@ -420,7 +424,7 @@ Requests that meet
    * - APB reset during an access
      - the access is abandoned; a write that had reached the core side is done, otherwise not
    * - core reset during an APB access
-     - the access ends with PSLVERR
+     - the access ends with PSLVERR, unless the core side had already answered it (see Registers)
    * - BIST status read while BIST runs
      - ``FAIL`` bits may change between reads; after ``DONE`` they are stable
    * - ``NORM_S`` or ``VIEW`` write during a strip

@@ -493,9 +493,9 @@ reset              effect of that reset alone
 =================  ============================================================
 ``core_rst_n``     clears the datapath, windows, coefficients, registers and
                    BIST controller; ``hgt_ready`` and every ``cam_X_ready`` low;
-                   APB accesses end with PSLVERR; afterwards height
-                   input is discarded until ``hgt_first`` and every camera is
-                   out of sync
+                   APB accesses not yet answered end with PSLVERR;
+                   afterwards height input is discarded until ``hgt_first``
+                   and every camera is out of sync
 ``cam_X_rst_n``    that camera's link and both sides of its crossing: counts to
                    zero, markers cleared, ``cam_X_ready`` low, camera out of
                    sync until its next ``cam_X_first`` after both sides are out
