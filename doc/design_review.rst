@@ -239,8 +239,8 @@ plusargs (tb/README.rst describes them).
    * - C2
      - The kit's extra DRC rules had never run to the end on either level, so a rule outside the main decks could stand broken.
      - moderate
-     - Run alone with a longer patience. The partition is clean in all 862 rules. On the top four of six parts are clean and the two that hold the latch-up rules had not ended, which stays open.
-     - ``make drc-extra-cam``, ``make drc-extra-top`` (run 07)
+     - Run alone with a longer patience, and on the top with two jobs at once. The partition is clean in all 862 rules. The top passes sign-off's ``drc`` with them, the latch-up rules included; the one marker in its report lies inside a partition's black box.
+     - ``make drc-extra-cam`` (runs 07, 17), ``make drc-extra-top SIGNOFF_JOBS=2`` (run 21)
    * - C3
      - The reliability sign-off (current density 0.811 of the derated limit at the top) rested on the claim that the workload is the peak, while its camera images were smoothed.
      - moderate

@@ -825,14 +825,14 @@ Not signed off or not checked
 * The kit's extra DRC rules are left out of the sign-off, as its release
   bars leave them out at this size. Run alone on run 17's filled GDS of
   the partition, they found nothing, the latch-up rules LU.c and LU.c1
-  included (1,046 s). The top's figure is release 2.0's: on the filled GDS
-  of run 13's layouts they found nothing at the top, LU.c and LU.c1
-  included (3,262 s). Run alone on run 19's filled GDS of the top with
-  sign-off's default job count, two of the deck's KLayout processes ran out
-  of memory (11.7 and 17.7 GB resident), and the run was stopped after
-  1 h 57 min with no verdict. The parts that finished, LU.c and LU.c1
-  among them, found no marker. The top's run reads each partition as a
-  black box, which the partition's own run covers.
+  included (1,046 s). Run alone on the top's filled GDS of release 2.2
+  (run 21, two jobs at once, 5,126 s), sign-off's ``drc`` passed with 0
+  markers counted, the latch-up rules LU.a to LU.d1 included. The top's
+  run reads each partition as a black box, which the partition's own run
+  covers; its report's one marker, M4.d on a via landing inside
+  ``u_cam_e``, is an edge shape of that black box cut off from its wire,
+  and sign-off does not count it. With sign-off's default job count the
+  top's run ran out of memory on this machine (run 19).
 * The drop solver joins each cell's supply pin to the grid under it by
   links of 1 mOhm, which bridge the Metal1 rails along rows of abutted
   cells. Its drop figures therefore leave out the rails' own drop between

@@ -51,8 +51,8 @@ fill
 
 Trunk width, partition utilization (52.75%) and channel width (29.76 um)
 passed as well. The kit's extra DRC rules were not run in this run; run
-17 gives the partition's result and run 19 the top's attempt, which has no
-verdict.
+17 gives the partition's result and run 21 the top's, on the same
+layouts.
 
 ::
 

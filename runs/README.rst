@@ -343,3 +343,12 @@ lines, the cause and what followed.
      - 12
      - 0
      - 414,150 (26,117 cells, fill and decap aside)
+   * - `21 the kit's extra DRC rules on the top <21_extra_rules_top.rst>`_
+     - ovf_top
+     - sign-off drc with the extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
