@@ -67,3 +67,9 @@ buffers as black boxes. Together with run 17's partition run, every level
 of release 2.2 has a verdict on them. The extra rules on the top need a
 whole run alone with ``SIGNOFF_JOBS=2``: with sign-off's default job count
 the same deck ran out of memory (run 19).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit f47c0a9, with an empty ``HOME`` and
+an empty build folder, passed all 19 of its steps.
